@@ -107,8 +107,11 @@ each row names the bench run or flow run that covers it.
        controller could wait on a partition that has no supply.
      - high
      - Every partition output into the always-on logic is clamped to 0. From its isolated reset state with
-       ``pd_req`` high the controller raises ``pd_ack`` without the partition.
-     - power run
+       ``pd_req`` high the controller raises ``pd_ack`` without the partition. The first fix clamped the status
+       signals, the streams, scan and the macro enables but left the macros' address and write data open, on
+       the reasoning that held enables make them harmless. They still floated on always-on SRAMs, so they now
+       pass clamps of their own, ``u_clamp_code_a_addr`` and the seven like it for the other buses.
+     - power run, and for the address and data clamps only the clamp count of ``make top-synth``
    * - R2-3
      - The ten-cycle hold at the start of a frame does not cover a sweep that is still running, so the next
        frame's cells can reach lists not yet swept.

@@ -26,7 +26,9 @@ Supplies and power-down
      - both, one net
 
 Both supplies are nominally 1.2 V. We have no power switch of our own, and the isolation clamps sit inside the
-block, so the chip adds none on our ports. The hand-off UPF describes both domains and the clamps.
+block, so the chip adds none on our ports. They hold every datapath output at 0 while it is isolated, the SRAM
+addresses and write data among them, so no always-on input floats while VDD_SW is off. The hand-off UPF
+describes both domains and names each clamp.
 
 To power the datapath down, the SoC raises ``pd_req`` and waits for ``pd_ack``, then switches VDD_SW off. To
 bring it back, the SoC switches VDD_SW on, waits until it is good and only then lowers ``pd_req``. The event

@@ -830,6 +830,9 @@ holds 0.
    * - ``men``, ``wen``, ``ren`` of every macro
      - 30
      - 0
+   * - address and write data of every macro
+     - 612
+     - 0
    * - ``s_axis_cell_tready``
      - 1
      - 0
@@ -843,13 +846,23 @@ holds 0.
      - 3
      - 0
 
+That is 665 clamp gates, one for each of the partition's output bits, and the top's synthesis netlist
+(``make top-synth``) holds exactly these. The address and data rows count 9 address and 64 data bits on each
+of the eight codeword macros and 9 address and 5 length bits on each count macro. The count macros' upper 11
+data bits are tied to 0 in the top and need no clamp.
+
 The always-on region is the whole top level, that is the macro rows, both channels, the east block and the pin
 areas. The macro clamps sit in the channels at the macro pins, the clamps of ``s_axis_cell_tready`` and the mask
-stream beside their pin gaps, and the other clamps in the east block.
+stream beside their pin gaps, and the other clamps in the east block. Each macro clamp drives its macro pin
+directly, with nothing between, so that the floorplan can find it from the pin and place it beside the macro.
 
-Macro address and data are not clamped, since the enables are held at 0. Signals from the top into the partition
-need no isolation. Outputs driven from the top, such as ``pd_ack`` and ``ring_sdo``, need no clamp. The isolation
-enable reaches clamps at both ends of the strip, so it is buffered and timed as a single-cycle path.
+We clamp the macro address and write data as well as the enables. The macros are on VDD_AON, and a floating
+input on them draws crossover current and has no behaviour given in the macro's datasheet, so held enables
+alone do not make it safe. An address and data of 0 are harmless while the enables are 0.
+
+Signals from the top into the partition need no isolation. Outputs driven from the top, such as ``pd_ack`` and
+``ring_sdo``, need no clamp. The isolation enable reaches clamps at both ends of the strip, so it is buffered
+and timed as a single-cycle path.
 
 Floorplan
 =========
@@ -937,7 +950,7 @@ Across the height
 
 The band between the macro rows is 597.60 um. Each channel runs along a row's pin edge and holds top-level rows
 for the capture registers, BIST comparators, clamps and repeaters. Per row these are 272 capture flops, 272
-comparator bits and 15 clamps, about 24,000 um² of cells (estimate) in a channel of about 209,000 um², so a
+comparator bits and 321 clamps, about 27,000 um² of cells (estimate) in a channel of about 209,000 um², so a
 channel is sized by its wiring rather than its cells. Each codeword macro has about 350 signal pins on its 784 um
 edge, and the BIST and isolation nets run the length of the strip. The channel height is checked by global
 routing, which no run has reached yet.
@@ -1106,8 +1119,8 @@ Risks
      - Top place 2 measured 53.7% over both levels against the target of 52%. The outline is derived again at
        RTL freeze from the final count.
    * - Macro address and data inputs float while VDD_SW is off.
-     - Checked against the SRAM documentation before RTL freeze. If the macros need defined inputs, those pins
-       get clamps too, about 610 gates (estimate).
+     - The datasheet gives no behaviour for a floating input, so those pins are clamped like the enables, as
+       the section Power intent lists.
    * - A cut sweep frame holds the input for about 9 us.
      - The integration notes give it as back-pressure that the scaler must accept.
    * - Channel wiring of about 350 pins per macro.

@@ -65,6 +65,14 @@ module cbe_top
   logic core_count_b_men;
   logic core_count_b_wen;
   logic core_count_b_ren;
+  logic [ADDRESS_BUS_BITS-1:0] core_code_a_addr;
+  logic [ADDRESS_BUS_BITS-1:0] core_code_b_addr;
+  logic [CODE_BUS_BITS-1:0] core_code_a_din;
+  logic [CODE_BUS_BITS-1:0] core_code_b_din;
+  logic [WORD_BITS-1:0] core_count_a_addr;
+  logic [WORD_BITS-1:0] core_count_b_addr;
+  logic [LENGTH_BITS-1:0] core_count_a_din;
+  logic [LENGTH_BITS-1:0] core_count_b_din;
   logic core_cell_tready;
   logic [7:0] core_mask_tdata;
   logic core_mask_tuser;
@@ -88,11 +96,6 @@ module cbe_top
   logic count_b_men;
   logic count_b_wen;
   logic count_b_ren;
-  logic settings_load;
-  logic frame_start;
-  logic drained;
-
-  // Macro address and data, not clamped because men is held low
   logic [ADDRESS_BUS_BITS-1:0] code_a_addr;
   logic [ADDRESS_BUS_BITS-1:0] code_b_addr;
   logic [CODE_BUS_BITS-1:0] code_a_din;
@@ -101,6 +104,9 @@ module cbe_top
   logic [WORD_BITS-1:0] count_b_addr;
   logic [LENGTH_BITS-1:0] count_a_din;
   logic [LENGTH_BITS-1:0] count_b_din;
+  logic settings_load;
+  logic frame_start;
+  logic drained;
 
   // Macro outputs and capture registers
   logic [CODE_BUS_BITS-1:0] code_a_dout;
@@ -182,26 +188,26 @@ module cbe_top
     .code_a_men(core_code_a_men),
     .code_a_wen(core_code_a_wen),
     .code_a_ren(core_code_a_ren),
-    .code_a_addr(code_a_addr),
-    .code_a_din(code_a_din),
+    .code_a_addr(core_code_a_addr),
+    .code_a_din(core_code_a_din),
     .code_a_dout(code_a_captured),
     .code_b_men(core_code_b_men),
     .code_b_wen(core_code_b_wen),
     .code_b_ren(core_code_b_ren),
-    .code_b_addr(code_b_addr),
-    .code_b_din(code_b_din),
+    .code_b_addr(core_code_b_addr),
+    .code_b_din(core_code_b_din),
     .code_b_dout(code_b_captured),
     .count_a_men(core_count_a_men),
     .count_a_wen(core_count_a_wen),
     .count_a_ren(core_count_a_ren),
-    .count_a_addr(count_a_addr),
-    .count_a_din(count_a_din),
+    .count_a_addr(core_count_a_addr),
+    .count_a_din(core_count_a_din),
     .count_a_dout(count_a_captured[LENGTH_BITS-1:0]),
     .count_b_men(core_count_b_men),
     .count_b_wen(core_count_b_wen),
     .count_b_ren(core_count_b_ren),
-    .count_b_addr(count_b_addr),
-    .count_b_din(count_b_din),
+    .count_b_addr(core_count_b_addr),
+    .count_b_din(core_count_b_din),
     .count_b_dout(count_b_captured[LENGTH_BITS-1:0]),
     .settings(settings[CORE_SETTINGS_BITS-1:0]),
     .sweep_next(sweep_next),
@@ -236,6 +242,73 @@ module cbe_top
            core_count_a_ren, core_count_a_wen, core_count_a_men}),
     .isolate_n(isolate_n),
     .out({count_b_ren, count_b_wen, count_b_men, count_a_ren, count_a_wen, count_a_men})
+  );
+
+  // Macro address and write data
+  // The macros are on VDD_AON, so these inputs must not float while VDD_SW is off. Address and data at
+  // 0 are safe because the clamped enables are 0 at the same time.
+  cbe_clamp #(
+    .WIDTH(ADDRESS_BUS_BITS)
+  ) u_clamp_code_a_addr (
+    .data(core_code_a_addr),
+    .isolate_n(isolate_n),
+    .out(code_a_addr)
+  );
+
+  cbe_clamp #(
+    .WIDTH(CODE_BUS_BITS)
+  ) u_clamp_code_a_din (
+    .data(core_code_a_din),
+    .isolate_n(isolate_n),
+    .out(code_a_din)
+  );
+
+  cbe_clamp #(
+    .WIDTH(ADDRESS_BUS_BITS)
+  ) u_clamp_code_b_addr (
+    .data(core_code_b_addr),
+    .isolate_n(isolate_n),
+    .out(code_b_addr)
+  );
+
+  cbe_clamp #(
+    .WIDTH(CODE_BUS_BITS)
+  ) u_clamp_code_b_din (
+    .data(core_code_b_din),
+    .isolate_n(isolate_n),
+    .out(code_b_din)
+  );
+
+  cbe_clamp #(
+    .WIDTH(WORD_BITS)
+  ) u_clamp_count_a_addr (
+    .data(core_count_a_addr),
+    .isolate_n(isolate_n),
+    .out(count_a_addr)
+  );
+
+  cbe_clamp #(
+    .WIDTH(LENGTH_BITS)
+  ) u_clamp_count_a_din (
+    .data(core_count_a_din),
+    .isolate_n(isolate_n),
+    .out(count_a_din)
+  );
+
+  cbe_clamp #(
+    .WIDTH(WORD_BITS)
+  ) u_clamp_count_b_addr (
+    .data(core_count_b_addr),
+    .isolate_n(isolate_n),
+    .out(count_b_addr)
+  );
+
+  cbe_clamp #(
+    .WIDTH(LENGTH_BITS)
+  ) u_clamp_count_b_din (
+    .data(core_count_b_din),
+    .isolate_n(isolate_n),
+    .out(count_b_din)
   );
 
   cbe_clamp #(

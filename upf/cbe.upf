@@ -84,18 +84,80 @@ set_isolation iso_control -domain PD_SW \
     -location parent
 map_isolation_cell iso_control -domain PD_SW -elements {u_clamp_control} -lib_cells {sg13g2_and2_1}
 
+# The scan clamp's enable is scan_visible, isolate_n ANDed with test_mode, so that it also closes in
+# normal operation while the partition runs.
 set_isolation iso_scan -domain PD_SW \
     -elements {u_core/scan_out} \
     -isolation_power_net VDD_AON -isolation_ground_net VSS \
     -clamp_value 0 \
-    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -isolation_signal scan_visible -isolation_sense low \
     -location parent
 map_isolation_cell iso_scan -domain PD_SW -elements {u_clamp_scan} -lib_cells {sg13g2_and2_1}
 
-# Macro address and write data are left open because every macro ignores them while its clamped
-# enables are low, and BIST drives the macros through their own BIST pins.
-set_isolation iso_memory_buses -domain PD_SW -no_isolation \
-    -elements {u_core/code_a_addr u_core/code_a_din u_core/code_b_addr u_core/code_b_din \
-               u_core/count_a_addr u_core/count_a_din u_core/count_b_addr u_core/count_b_din}
+# Macro address and write data are clamped too, because the macros are always on and a floating
+# input draws crossover current. Zero is a safe value while the enables above are held at 0.
+set_isolation iso_code_a_addr -domain PD_SW \
+    -elements {u_core/code_a_addr} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_code_a_addr -domain PD_SW -elements {u_clamp_code_a_addr} -lib_cells {sg13g2_and2_1}
+
+set_isolation iso_code_a_din -domain PD_SW \
+    -elements {u_core/code_a_din} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_code_a_din -domain PD_SW -elements {u_clamp_code_a_din} -lib_cells {sg13g2_and2_1}
+
+set_isolation iso_code_b_addr -domain PD_SW \
+    -elements {u_core/code_b_addr} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_code_b_addr -domain PD_SW -elements {u_clamp_code_b_addr} -lib_cells {sg13g2_and2_1}
+
+set_isolation iso_code_b_din -domain PD_SW \
+    -elements {u_core/code_b_din} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_code_b_din -domain PD_SW -elements {u_clamp_code_b_din} -lib_cells {sg13g2_and2_1}
+
+set_isolation iso_count_a_addr -domain PD_SW \
+    -elements {u_core/count_a_addr} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_count_a_addr -domain PD_SW -elements {u_clamp_count_a_addr} -lib_cells {sg13g2_and2_1}
+
+set_isolation iso_count_a_din -domain PD_SW \
+    -elements {u_core/count_a_din} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_count_a_din -domain PD_SW -elements {u_clamp_count_a_din} -lib_cells {sg13g2_and2_1}
+
+set_isolation iso_count_b_addr -domain PD_SW \
+    -elements {u_core/count_b_addr} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_count_b_addr -domain PD_SW -elements {u_clamp_count_b_addr} -lib_cells {sg13g2_and2_1}
+
+set_isolation iso_count_b_din -domain PD_SW \
+    -elements {u_core/count_b_din} \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_pwr_ctrl/isolate_n -isolation_sense low \
+    -location parent
+map_isolation_cell iso_count_b_din -domain PD_SW -elements {u_clamp_count_b_din} -lib_cells {sg13g2_and2_1}
 
 # No retention: the model lives in the always-on SRAMs and the partition is reset at every power-up.
