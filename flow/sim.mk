@@ -77,6 +77,23 @@ sim-power-broken: $(SIM)/sg13g2_stdcell.v
 	$(SIM_TOOL) break clamp $(TOP_NETLIST) $(SIM)/power_broken/top.v --instance '$(SIM_CLAMP_FAULT)'
 	$(call sim_run,power_broken,scripts/sim/cbe_power_tb.sv,$(SIM)/power_broken/top.v,$(CORE_NETLIST),)
 
+# Memory BIST, commanded and read back over the ring
+.PHONY: sim-bist sim-bist-broken
+sim-bist: $(SIM)/sg13g2_stdcell.v
+	@mkdir -p $(SIM)/bist
+	@$(SIM_TOOL) bist $(TOP_NETLIST) $(SIM)/bist/macro_bist.svh
+	$(call sim_run,bist,scripts/sim/cbe_bist_tb.sv,$(TOP_NETLIST),$(CORE_NETLIST),)
+
+# Bit 17 of codeword macro A2's read data, held at 0. SIM_BIST_FAULT_NET holds a net of the top at 0 instead.
+SIM_BIST_FAULT ?= \u_code_a[2].u_macro
+SIM_BIST_FAULT_BIT ?= 17
+SIM_BIST_FAULT_NET ?=
+sim-bist-broken: $(SIM)/sg13g2_stdcell.v
+	@mkdir -p $(SIM)/bist_broken
+	$(SIM_TOOL) bist $(TOP_NETLIST) $(SIM)/bist_broken/macro_bist.svh $(if $(SIM_BIST_FAULT_NET),\
+	    --net '$(SIM_BIST_FAULT_NET)',--instance '$(SIM_BIST_FAULT)' --bit $(SIM_BIST_FAULT_BIT))
+	$(call sim_run,bist_broken,scripts/sim/cbe_bist_tb.sv,$(TOP_NETLIST),$(CORE_NETLIST),)
+
 # Netlists of the placed databases, to run the benches before the final netlists exist:
 # make sim CORE_NETLIST=build/sim/core_place.v TOP_NETLIST=build/sim/top_place.v
 sim-place-netlists:

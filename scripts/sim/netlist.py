@@ -87,6 +87,53 @@ def write_state(arguments):
         file.write("endtask\n")
 
 
+# Each macro's BIST controls and functional select, one bit a macro in the order of the names, for the BIST
+# bench. plant_fault holds one net at 0, either one bit of a macro's A_DOUT or a net of the top named as such.
+def write_bist(arguments):
+    text = read(arguments.netlist)
+    macros = sorted(name for cell, name in instances(text) if MACRO.fullmatch(cell))
+    if not macros:
+        sys.exit(f"no SRAM macro in {arguments.netlist}")
+
+    def pins(pin):
+        return "{\n  " + ",\n  ".join(reference("dut", name, pin) for name in reversed(macros)) + "\n}"
+
+    net = ""
+    description = ""
+    if arguments.instance:
+        if arguments.instance not in macros:
+            sys.exit(f"no SRAM macro {arguments.instance}")
+        start, end = connection(text, instance_span(text, arguments.instance), "A_DOUT")
+        bits = [bit.strip() for bit in text[start:end].strip().strip("{}").split(",")]
+        if not 0 <= arguments.bit < len(bits):
+            sys.exit(f"{arguments.instance} has no A_DOUT bit {arguments.bit}")
+        net = bits[len(bits) - 1 - arguments.bit]
+        description = f"{arguments.instance.lstrip(ESCAPE)} A_DOUT[{arguments.bit}]"
+    elif arguments.net:
+        if not re.search(r"[(,{\s]" + re.escape(arguments.net) + r"\s*[),}]", text):
+            sys.exit(f"no net {arguments.net}")
+        net = arguments.net
+        description = f"net {net}"
+
+    fault = ""
+    if net:
+        print(f"{description} held at 0" + (f", net {net}" if arguments.instance else ""))
+        fault = f"  force dut.{net}{' ' if net.startswith(ESCAPE) and ' ' not in net else ''} = 1'b0;\n"
+
+    with open(arguments.output, "w") as file:
+        file.write(f"localparam int BIST_MACROS = {len(macros)};\n")
+        file.write("string macro_names [BIST_MACROS] = '{\n  "
+                   + ",\n  ".join(f'"{name.lstrip(ESCAPE)}"' for name in macros) + "\n};\n")
+        file.write(f"wire [BIST_MACROS-1:0] macro_bist_enable = {pins('A_BIST_EN')};\n")
+        file.write(f"wire [BIST_MACROS-1:0] macro_bist_select = {pins('A_BIST_MEN')};\n")
+        file.write(f"wire [BIST_MACROS-1:0] macro_bist_write = {pins('A_BIST_WEN')};\n")
+        file.write(f"wire [BIST_MACROS-1:0] macro_bist_read = {pins('A_BIST_REN')};\n")
+        file.write(f"wire [BIST_MACROS-1:0] macro_select = {pins('A_MEN')};\n")
+        file.write(f'string fault_macro = "{arguments.instance.lstrip(ESCAPE)}";\n')
+        file.write(f'string fault_description = "{description}";\n')
+        file.write(f"task automatic plant_fault();\n{fault}endtask\n")
+
+
 # The text of one instance, from its cell name to the closing semicolon
 def instance_span(text, name):
     match = re.search(r"^\s*\w+\s+" + re.escape(name) + r"\s*\(", text, re.MULTILINE)
@@ -154,6 +201,14 @@ def main():
     state.add_argument("netlist")
     state.add_argument("output")
     state.set_defaults(run=write_state)
+
+    bist = commands.add_parser("bist")
+    bist.add_argument("netlist")
+    bist.add_argument("output")
+    bist.add_argument("--instance", default="")
+    bist.add_argument("--bit", type=int, default=0)
+    bist.add_argument("--net", default="")
+    bist.set_defaults(run=write_bist)
 
     broken = commands.add_parser("break")
     broken.add_argument("fault", choices=["scan", "reset", "clamp"])
