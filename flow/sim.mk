@@ -41,7 +41,8 @@ define sim_run
 	@grep -q '^SIM-[A-Z]* PASS' $(SIM)/$(1)/sim.log
 endef
 
-.PHONY: sim sim-scan sim-reset sim-power sim-scan-broken sim-reset-broken sim-power-broken sim-place-netlists
+.PHONY: sim sim-scan sim-reset sim-power sim-scan-broken sim-reset-broken sim-power-broken sim-power-write-broken \
+    sim-place-netlists
 sim: sim-scan sim-reset sim-power
 
 # Scan flush
@@ -67,15 +68,38 @@ sim-reset-broken: $(SIM)/sg13g2_stdcell.v
 	$(call sim_run,reset_broken,scripts/sim/cbe_reset_tb.sv,$(TOP_NETLIST),$(SIM)/reset_broken/core.v,)
 
 # Power cycle
-sim-power: $(SIM)/sg13g2_stdcell.v
-	$(call sim_run,power,scripts/sim/cbe_power_tb.sv,$(TOP_NETLIST),$(CORE_NETLIST),)
+# The stimulus and the model's masks for every cut point the bench may see are written at build time.
+SIM_POWER_DATA := $(SIM)/power_stimulus
+SIM_POWER_ARGS ?=
+$(SIM_POWER_DATA)/power_stimulus.svh: model/gen_power.py model/gen_cases.py model/cbe_model.py rtl/cbe_pkg.sv
+	python3 model/gen_power.py --directory $(SIM_POWER_DATA)
+
+# One power run: $(1) name, $(2) top netlist, $(3) partition netlist
+define sim_power_run
+	@mkdir -p $(SIM)/$(1)
+	cp $(SIM_POWER_DATA)/power_stimulus.svh $(SIM)/$(1)/
+	$(SIM_TOOL) inputs $(2) $(SIM)/$(1)/macro_inputs.svh
+	$(SIM_TOOL) nets $(3) $(SIM)/$(1)/partition_nets.svh
+	$(call sim_run,$(1),scripts/sim/cbe_power_tb.sv,$(2),$(3),+power_data=$(SIM_POWER_DATA) $(SIM_POWER_ARGS))
+endef
+
+sim-power: $(SIM)/sg13g2_stdcell.v $(SIM_POWER_DATA)/power_stimulus.svh
+	$(call sim_power_run,power,$(TOP_NETLIST),$(CORE_NETLIST))
 
 # The clamp on m_axis_mask_tvalid
 SIM_CLAMP_FAULT ?= \u_clamp_mask.g_bit[0].u_gate
-sim-power-broken: $(SIM)/sg13g2_stdcell.v
+sim-power-broken: $(SIM)/sg13g2_stdcell.v $(SIM_POWER_DATA)/power_stimulus.svh
 	@mkdir -p $(SIM)/power_broken
 	$(SIM_TOOL) break clamp $(TOP_NETLIST) $(SIM)/power_broken/top.v --instance '$(SIM_CLAMP_FAULT)'
-	$(call sim_run,power_broken,scripts/sim/cbe_power_tb.sv,$(SIM)/power_broken/top.v,$(CORE_NETLIST),)
+	$(call sim_power_run,power_broken,$(SIM)/power_broken/top.v,$(CORE_NETLIST))
+
+# A write while off: count macro A enabled for writing while isolated, with address and data 0, so the list of
+# cell 0 is emptied
+SIM_WRITE_FAULT ?= \u_count_a.u_macro
+sim-power-write-broken: $(SIM)/sg13g2_stdcell.v $(SIM_POWER_DATA)/power_stimulus.svh
+	@mkdir -p $(SIM)/power_write_broken
+	$(SIM_TOOL) break write $(TOP_NETLIST) $(SIM)/power_write_broken/top.v --instance '$(SIM_WRITE_FAULT)'
+	$(call sim_power_run,power_write_broken,$(SIM)/power_write_broken/top.v,$(CORE_NETLIST))
 
 # Netlists of the placed databases, to run the benches before the final netlists exist:
 # make sim CORE_NETLIST=build/sim/core_place.v TOP_NETLIST=build/sim/top_place.v

@@ -11,6 +11,7 @@ MACRO = re.compile(r"RM_IHPSG13_\w+")
 REGISTER = re.compile(r"sg13g2_(sdf|df|dlh|dll)\w+")
 ESCAPE = "\\"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+MACRO_OUTPUTS = {"A_DOUT"}
 MACRO_CONTROLS = ["A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"]
 
 
@@ -74,6 +75,49 @@ def write_probes(arguments):
                    + ",\n  ".join(f'"{name}"' for name in reversed(names)) + "\n};\n")
 
 
+# Every input pin of every macro, for the power bench to judge while the partition is off. Each pin is widened
+# to 64 bits in the array, which keeps its unknown bits.
+def write_inputs(arguments):
+    text = read(arguments.netlist)
+    entries = []
+    for cell, name in sorted(instances(text), key=lambda instance: instance[1]):
+        if not MACRO.fullmatch(cell):
+            continue
+        start, end = instance_span(text, name)
+        for pin in re.findall(r"\.(A_\w+)\(", text[start:end]):
+            if pin not in MACRO_OUTPUTS:
+                entries.append((name, pin))
+    if not entries:
+        sys.exit(f"no SRAM macro in {arguments.netlist}")
+    with open(arguments.output, "w") as file:
+        file.write(f"localparam int MACRO_INPUTS = {len(entries)};\n")
+        file.write("wire [63:0] macro_inputs [MACRO_INPUTS];\n")
+        for number, (name, pin) in enumerate(entries):
+            file.write(f"assign macro_inputs[{number}] = {reference('dut', name, pin)};\n")
+        file.write("string macro_input_names [MACRO_INPUTS] = '{\n  "
+                   + ",\n  ".join(f'"{name.lstrip(ESCAPE)}/{pin}"' for name, pin in entries) + "\n};\n")
+        file.write("string macro_input_pins [MACRO_INPUTS] = '{\n  "
+                   + ",\n  ".join(f'"{pin}"' for _, pin in entries) + "\n};\n")
+
+
+# Tasks that force every net driven inside the partition unknown and release them again: every wire and every
+# output port. Its input ports are left out, since Icarus joins them with the top's nets that drive them.
+def write_nets(arguments):
+    text = read(arguments.netlist)
+    names = re.findall(r"^\s*wire\s+(\\\S+|\w+)\s*;", text, re.MULTILINE)
+    names += re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.MULTILINE)
+    if not names:
+        sys.exit(f"no net in {arguments.netlist}")
+    nets = [f"dut.u_core.{name}{' ' if name.startswith(ESCAPE) else ''}" for name in names]
+    with open(arguments.output, "w") as file:
+        file.write(f"localparam int PARTITION_NETS = {len(nets)};\n\n")
+        file.write("task automatic force_partition_nets();\n")
+        file.writelines(f"  force {net} = 'x;\n" for net in nets)
+        file.write("endtask\n\ntask automatic release_partition_nets();\n")
+        file.writelines(f"  release {net};\n" for net in nets)
+        file.write("endtask\n")
+
+
 # Tasks that force every register output of the partition unknown and release them again, to lose its
 # state while it is off. Registers that are clocked while forced take in unknown data and keep it.
 def write_state(arguments):
@@ -129,8 +173,49 @@ def write_broken(arguments):
     elif arguments.fault == "clamp":
         text = reconnect(text, arguments.instance, "B", "1'b1")
 
+    # Write: while isolated, one macro is enabled for writing with its address and data clamped to 0, so the
+    # word of cell 0 or 1 is overwritten while the partition is off
+    elif arguments.fault == "write":
+        text = let_write_through(text, arguments.instance)
+
     with open(arguments.output, "w") as file:
         file.write(text)
+
+
+# Cells that let one macro write while isolated. The isolation net is the one on the clamp that drives its A_MEN.
+def let_write_through(text, macro):
+    start, end = instance_span(text, macro)
+    enable = text[slice(*connection(text, (start, end), "A_MEN"))].strip()
+    driver = re.search(r"^\s*\w+\s+(\\\S+|\w+)\s*\([^;]*\.X\(" + re.escape(enable) + r"\s*\)", text, re.MULTILINE)
+    if driver is None:
+        sys.exit(f"no clamp drives {enable}")
+    isolate_n = text[slice(*connection(text, instance_span(text, driver.group(1)), "B"))].strip()
+
+    cells = [f" sg13g2_inv_1 fault_isolate (.A({isolate_n}), .Y(fault_isolated));"]
+    wires = ["fault_isolated"]
+    for pin in ("A_MEN", "A_WEN"):
+        net = text[slice(*connection(text, instance_span(text, macro), pin))].strip()
+        name = f"fault_{pin.lower()}"
+        cells.append(f" sg13g2_or2_1 {name}_gate (.A({net}), .B(fault_isolated), .X({name}));")
+        wires.append(name)
+        text = reconnect(text, macro, pin, name)
+    for pin in ("A_ADDR", "A_DIN"):
+        bits = text[slice(*connection(text, instance_span(text, macro), pin))]
+        nets = [net.strip() for net in bits.strip().strip("{}").split(",")]
+        clamped = []
+        for number, net in enumerate(nets):
+            name = f"fault_{pin.lower()}_{number}"
+            cells.append(f" sg13g2_and2_1 {name}_gate (.A({net}), .B({isolate_n}), .X({name}));")
+            wires.append(name)
+            clamped.append(name)
+        text = reconnect(text, macro, pin, "{" + ", ".join(clamped) + "}")
+    print(f"{macro}: enabled while isolated through {isolate_n}, {len(cells)} cells added")
+
+    # The new nets are declared with the others, ahead of their first use
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(cells) + "\n" + text[end:]
+    first_wire = re.search(r"^\s*wire\s", text, re.MULTILINE).start()
+    return text[:first_wire] + "".join(f" wire {wire};\n" for wire in wires) + text[first_wire:]
 
 
 def main():
@@ -155,8 +240,18 @@ def main():
     state.add_argument("output")
     state.set_defaults(run=write_state)
 
+    inputs = commands.add_parser("inputs")
+    inputs.add_argument("netlist")
+    inputs.add_argument("output")
+    inputs.set_defaults(run=write_inputs)
+
+    nets = commands.add_parser("nets")
+    nets.add_argument("netlist")
+    nets.add_argument("output")
+    nets.set_defaults(run=write_nets)
+
     broken = commands.add_parser("break")
-    broken.add_argument("fault", choices=["scan", "reset", "clamp"])
+    broken.add_argument("fault", choices=["scan", "reset", "clamp", "write"])
     broken.add_argument("netlist")
     broken.add_argument("output")
     broken.add_argument("--instance", default="")
