@@ -173,17 +173,134 @@ endif
 # Gate-level simulations of our own: scan flush, four-state reset, power cycle
 -include flow/sim.mk
 
-# Hand-off views of both levels: GDS, LEF and Liberty of the partition, netlists, parasitics and SDC
+# Hand-off views of both levels
+# They come from the final databases in HANDOFF_CORE and HANDOFF_TOP. With the defaults, make builds
+# both levels first. Pointed at another build's results, it only reads them.
 HANDOFF := build/handoff
-.PHONY: handoff signoff
-handoff: core top
-	@mkdir -p $(HANDOFF)/cbe_core $(HANDOFF)/cbe_top
-	cp $(CORE)/final.gds $(CORE)/final.v $(CORE)/final.spef $(CORE_VIEWS) \
-	    constraints/cbe_core_*.sdc $(HANDOFF)/cbe_core/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_FINAL_SPEF) constraints/cbe_top_*.sdc $(HANDOFF)/cbe_top/
-	@ls -l $(HANDOFF)/cbe_core $(HANDOFF)/cbe_top
+HANDOFF_CORE ?= $(CORE)
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_TIME := $(HANDOFF)/runtime.txt
+HANDOFF_ENV := env HANDOFF=$(HANDOFF) HANDOFF_CORE=$(HANDOFF_CORE)
+HANDOFF_PARTITION := $(HANDOFF)/cbe_core
+HANDOFF_BLOCK := $(HANDOFF)/cbe_top
+HANDOFF_CORE_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORE)/cbe_core_$(corner).lib)
+
+# Netlists, the top's parasitics and the UPF, as they are
+$(HANDOFF_PARTITION)/cbe_core.v: $(HANDOFF_CORE)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_BLOCK)/cbe_top.v: $(HANDOFF_TOP)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_BLOCK)/cbe_top_%.spef: $(HANDOFF_TOP)/final_%.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_BLOCK)/cbe.upf: upf/cbe.upf
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Partition parasitics
+# The partition's flow writes one SPEF for every corner, so the hand-off extracts its own at each.
+HANDOFF_CORE_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/cbe_core_$(corner).spef)
+HANDOFF_TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK)/cbe_top_$(corner).spef)
+$(HANDOFF_CORE_SPEF) &: flow/handoff/core_parasitics.tcl flow/top/views.tcl $(HANDOFF_CORE)/final.odb
+	$(call run,handoff partition parasitics,env HANDOFF_DATABASE=$(HANDOFF_CORE)/final.odb HANDOFF_OUTPUT=$(HANDOFF_PARTITION) \
+	    $(OPENROAD) $<,$(HANDOFF_LOGS)/core_parasitics.log,$(HANDOFF_TIME))
+
+# Top GDS, once it is seen to hold the partition
+$(HANDOFF_BLOCK)/cbe_top.gds: flow/handoff/gds_check.py $(HANDOFF_TOP)/final.gds
+	$(call run,handoff top gds check,klayout -b -r $< -rd gds=$(HANDOFF_TOP)/final.gds,$(HANDOFF_LOGS)/gds_check.log,$(HANDOFF_TIME))
+	@cat $(HANDOFF_LOGS)/gds_check.log
+	cp $(HANDOFF_TOP)/final.gds $@
+
+# Pin order of the top
+$(HANDOFF_BLOCK)/pin_order.csv: flow/handoff/pin_order.tcl $(HANDOFF_TOP)/final.odb
+	$(call run,handoff pin order,env HANDOFF_DATABASE=$(HANDOFF_TOP)/final.odb HANDOFF_PIN_ORDER=$@ \
+	    $(OPENROAD) $<,$(HANDOFF_LOGS)/pin_order.log,$(HANDOFF_TIME))
+
+# Resolved SDC of each mode, with the original's worst slack at each corner
+HANDOFF_SDC_SCRIPTS := flow/handoff/resolve_sdc.tcl flow/handoff/liberty.tcl flow/handoff/slack.tcl
+$(HANDOFF_PARTITION)/cbe_core_%.sdc $(HANDOFF_REPORTS)/cbe_core_%.slack: $(HANDOFF_SDC_SCRIPTS) constraints/cbe_core_%.sdc \
+    $(HANDOFF_CORE)/final.odb $(HANDOFF_CORE_SPEF)
+	$(call run,handoff partition sdc $*,$(HANDOFF_ENV) HANDOFF_LEVEL=core HANDOFF_MODE=$* \
+	    HANDOFF_DATABASE=$(HANDOFF_CORE)/final.odb HANDOFF_SLACK=$(HANDOFF_REPORTS)/cbe_core_$*.slack \
+	    $(OPENROAD) $<,$(HANDOFF_LOGS)/sdc_core_$*.log,$(HANDOFF_TIME))
+
+$(HANDOFF_BLOCK)/cbe_top_%.sdc $(HANDOFF_REPORTS)/cbe_top_%.slack: $(HANDOFF_SDC_SCRIPTS) constraints/cbe_top_%.sdc \
+    constraints/cbe_top_func.sdc $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP_SPEF) $(HANDOFF_CORE_LIBERTY)
+	$(call run,handoff top sdc $*,$(HANDOFF_ENV) HANDOFF_LEVEL=top HANDOFF_MODE=$* \
+	    HANDOFF_DATABASE=$(HANDOFF_TOP)/final.odb HANDOFF_SLACK=$(HANDOFF_REPORTS)/cbe_top_$*.slack \
+	    $(OPENROAD) $<,$(HANDOFF_LOGS)/sdc_top_$*.log,$(HANDOFF_TIME))
+
+# Each resolved SDC read alone in sta against the netlist
+HANDOFF_CHECK_SCRIPTS := flow/handoff/check_sdc.tcl flow/handoff/liberty.tcl flow/handoff/slack.tcl
+HANDOFF_TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
+handoff_check = $(HANDOFF_ENV) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$(3) \
+    HANDOFF_SLACK=$(HANDOFF_REPORTS)/cbe_$(1)_$(2).slack HANDOFF_RESULT=$(4) $(HANDOFF_TIMER) flow/handoff/check_sdc.tcl
+
+$(HANDOFF_REPORTS)/cbe_core_%.check: $(HANDOFF_CHECK_SCRIPTS) $(HANDOFF_PARTITION)/cbe_core_%.sdc \
+    $(HANDOFF_REPORTS)/cbe_core_%.slack $(HANDOFF_PARTITION)/cbe_core.v $(HANDOFF_CORE_SPEF)
+	$(call run,handoff partition sdc check $*,$(call handoff_check,core,$*,$(HANDOFF_PARTITION)/cbe_core_$*.sdc,$@),$(HANDOFF_LOGS)/check_core_$*.log,$(HANDOFF_TIME))
+
+$(HANDOFF_REPORTS)/cbe_top_%.check: $(HANDOFF_CHECK_SCRIPTS) $(HANDOFF_BLOCK)/cbe_top_%.sdc \
+    $(HANDOFF_REPORTS)/cbe_top_%.slack $(HANDOFF_BLOCK)/cbe_top.v $(HANDOFF_TOP_SPEF) $(HANDOFF_CORE_LIBERTY)
+	$(call run,handoff top sdc check $*,$(call handoff_check,top,$*,$(HANDOFF_BLOCK)/cbe_top_$*.sdc,$@),$(HANDOFF_LOGS)/check_top_$*.log,$(HANDOFF_TIME))
+
+# Liberty of the top at each corner, one session a corner; the slow session also writes the LEF
+HANDOFF_VIEW_INPUTS := flow/handoff/top_views.tcl flow/handoff/liberty.tcl $(HANDOFF_TOP)/final.odb \
+    $(HANDOFF_BLOCK)/cbe_top_func.sdc $(HANDOFF_CORE_LIBERTY)
+$(HANDOFF_BLOCK)/cbe_top_slow_1p08V_125C.lib $(HANDOFF_BLOCK)/cbe_top.lef &: $(HANDOFF_VIEW_INPUTS) \
+    $(HANDOFF_BLOCK)/cbe_top_slow_1p08V_125C.spef
+	$(call run,handoff top views slow_1p08V_125C,$(HANDOFF_ENV) HANDOFF_CORNER=slow_1p08V_125C HANDOFF_WRITE_LEF=1 \
+	    HANDOFF_DATABASE=$(HANDOFF_TOP)/final.odb $(OPENROAD) $<,$(HANDOFF_LOGS)/views_slow_1p08V_125C.log,$(HANDOFF_TIME))
+
+$(HANDOFF_BLOCK)/cbe_top_%.lib: $(HANDOFF_VIEW_INPUTS) $(HANDOFF_BLOCK)/cbe_top_%.spef
+	$(call run,handoff top views $*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_WRITE_LEF=0 \
+	    HANDOFF_DATABASE=$(HANDOFF_TOP)/final.odb $(OPENROAD) $<,$(HANDOFF_LOGS)/views_$*.log,$(HANDOFF_TIME))
+
+HANDOFF_VIEWS := $(HANDOFF_BLOCK)/cbe_top.gds $(HANDOFF_BLOCK)/cbe_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK)/cbe_top_$(corner).lib) \
+    $(HANDOFF_BLOCK)/cbe_top.v $(HANDOFF_PARTITION)/cbe_core.v $(HANDOFF_TOP_SPEF) $(HANDOFF_CORE_SPEF) \
+    $(foreach mode,func shift mbist,$(HANDOFF_BLOCK)/cbe_top_$(mode).sdc) \
+    $(foreach mode,func shift,$(HANDOFF_PARTITION)/cbe_core_$(mode).sdc) \
+    $(HANDOFF_BLOCK)/cbe.upf $(HANDOFF_BLOCK)/pin_order.csv
+HANDOFF_CHECKS := $(foreach mode,func shift mbist,$(HANDOFF_REPORTS)/cbe_top_$(mode).check) \
+    $(foreach mode,func shift,$(HANDOFF_REPORTS)/cbe_core_$(mode).check)
+
+# The views, then the SDC checks in one table, failing on any FAIL
+.SECONDARY: $(foreach check,$(HANDOFF_CHECKS),$(basename $(check)).slack)
+.PHONY: handoff
+.NOTPARALLEL: handoff
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@ls -l $(HANDOFF_VIEWS)
+	@printf "%-4s %-5s %-16s %9s %9s %9s %9s\n" level mode corner setup_ns handoff hold_ns handoff \
+	    | cat - $(HANDOFF_CHECKS) | tee $(HANDOFF_REPORTS)/sdc_check.txt
+	@! grep -q FAIL $(HANDOFF_CHECKS)
+
+# Bad input, expected to fail
+# The top's functional SDC with one output delay raised by 0.1 ns must fail the check. pd_ack is far off
+# the worst path, so only the comparison of each port's slack can see it.
+HANDOFF_BROKEN := $(HANDOFF)/broken
+HANDOFF_BROKEN_PORT ?= pd_ack
+.PHONY: handoff-sdc-broken
+handoff-sdc-broken: $(HANDOFF_CHECK_SCRIPTS) $(HANDOFF_BLOCK)/cbe_top_func.sdc $(HANDOFF_REPORTS)/cbe_top_func.slack \
+    $(HANDOFF_BLOCK)/cbe_top.v $(HANDOFF_TOP_SPEF) $(HANDOFF_CORE_LIBERTY)
+	@mkdir -p $(HANDOFF_BROKEN)
+	awk -v port='$(HANDOFF_BROKEN_PORT)' '!done && /^set_output_delay/ && / -max / && index($$0, "{" port "}") { \
+	        $$2 += 0.1; print "changed to " $$0 > "/dev/stderr"; done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(HANDOFF_BLOCK)/cbe_top_func.sdc > $(HANDOFF_BROKEN)/cbe_top_func.sdc
+	$(call run,handoff top sdc check on a changed delay,$(call handoff_check,top,func,$(HANDOFF_BROKEN)/cbe_top_func.sdc,$(HANDOFF_BROKEN)/cbe_top_func.check),$(HANDOFF_BROKEN)/check.log,$(HANDOFF_BROKEN)/runtime.txt)
+	@cat $(HANDOFF_BROKEN)/cbe_top_func.check
+	@! grep -q FAIL $(HANDOFF_BROKEN)/cbe_top_func.check
 
 # Both levels to GDS, then sign-off of each and our own checks
+.PHONY: signoff
 signoff: core top
 	scripts/signoff_all.sh
 

@@ -2,179 +2,478 @@
 Integration notes
 ==================
 
-Maynooth-CBE is a 3.96 by 0.99 mm strip that sits between the scaler to the north and the event encoder to the
-south. It takes a cell stream on its north edge, returns the mask stream on its south edge, and has the
-configuration ring, the power handshake and the test pins on its east edge. These notes cover what the chip
-needs from us and what we need from the chip. Figures not yet measured on the routed block are marked as
-estimates.
+Maynooth-CBE is a long strip that sits between the scaler to the north and the event encoder to the south. It
+takes a cell stream on its north edge, returns the mask stream on its south edge, and has the configuration
+ring, the power handshake and the test pins on its east edge. The SRAMs, the ring and the power controller stay
+on VDD_AON, while the datapath partition ``u_core`` sits on VDD_SW, which the SoC switches off between frames.
+These notes give what the chip needs from us and what we need from the chip.
 
-Supplies and power-down
+Where the figures come from
+===========================
+
+The die is growing from 3,960.00 x 990.36 um to 4,103.04 x 1,024.38 um, which brings the utilisation back to its
+target. The supply taps below are already computed for the new outline. Figures marked *last build* come from
+the last full build, on the old outline, and we refresh them when the new outline has been through the flow.
+They are the pin positions and the slack figures, both from ``make handoff`` run on that build's final
+databases, and the scan chain lengths from ``make sim-scan`` on its final netlists.
+
+The block
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - outline
+     - 4,103.04 x 1,024.38 um (last build 3,960.00 x 990.36 um)
+   * - routing layers of the block
+     - Metal1 to TopMetal1
+   * - layer left to the chip
+     - TopMetal2, over the whole block
+   * - supplies
+     - VDD_AON and VDD_SW, both nominally 1.2 V, and one VSS
+   * - clocks
+     - ``clk`` at 115 MHz and ``ring_clk`` at 20 MHz, asynchronous to each other
+
+We have no power switch of our own and no level shifters, and the isolation clamps sit inside the block, so the
+chip adds none on our ports.
+
+Supplies and taps
+=================
+
+The chip feeds every rail from TopMetal2 down onto our TopMetal1 straps at five points along the long axis, all at
+mid-height. VSS sits at ``x = (2i + 1) W / 10`` for i from 0 to 4, rounded to 10 nm. Three nets can't share one
+upright strap, so VDD_AON sits one third of a strap group (22.79 um) west of each VSS tap and VDD_SW the same
+distance east. The positions below are in block coordinates for the new outline (W = 4,103.04 um), as
+``flow/top/feed_points.tcl`` computes them, and every IR-drop analysis of ours is fed at these points only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Net
+     - Layer
+     - y (um)
+     - x1 (um)
+     - x2 (um)
+     - x3 (um)
+     - x4 (um)
+     - x5 (um)
+   * - VDD_AON
+     - TopMetal1
+     - 512.19
+     - 387.51
+     - 1,208.12
+     - 2,028.73
+     - 2,849.34
+     - 3,669.95
+   * - VSS
+     - TopMetal1
+     - 512.19
+     - 410.30
+     - 1,230.91
+     - 2,051.52
+     - 2,872.13
+     - 3,692.74
+   * - VDD_SW
+     - TopMetal1
+     - 512.19
+     - 433.09
+     - 1,253.70
+     - 2,074.31
+     - 2,894.92
+     - 3,715.53
+
+VDD_AON feeds the ten SRAMs (periphery and array), the ring, the settings crossing, the power controller, the
+BIST, the clamps and the port buffers. VDD_SW feeds the partition only. The IR-drop limit of 2% is shared between
+the two levels, 0.8% each at the workload's power, and the chip's own grid above TopMetal1 is not part of it.
+
+Power-down and power-up
 =======================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Supply
-     - Feeds
-   * - VDD_AON
-     - the ten SRAMs (both their periphery and array pins), the ring, the settings crossing, the power
-       controller, the BIST, the clamps and the port buffers
-   * - VDD_SW
-     - the datapath partition only, switched by the SoC's external load switch
-   * - VSS
-     - both, one net
-
-Both supplies are nominally 1.2 V. We have no power switch of our own, and the isolation clamps sit inside the
-block, so the chip adds none on our ports. The hand-off UPF describes both domains and the clamps.
-
-To power the datapath down, the SoC raises ``pd_req`` and waits for ``pd_ack``, then switches VDD_SW off. To
-bring it back, the SoC switches VDD_SW on, waits until it is good and only then lowers ``pd_req``. The event
-encoder must keep taking mask bytes during the power-down request, because ``pd_ack`` rises only once the output
-is empty. A request cuts the frame in progress, and after the datapath is back the block discards cells until
-the next start of frame. The interface specification gives the full handshake and its special cases.
-
-Feed points and power grid
-==========================
-
-The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip, which taps VDD_AON, VDD_SW and VSS each at
-five points along the long axis, at mid-height (y = 495.18 um in block coordinates).
+``pd_req`` is asynchronous and enters a two-flop synchroniser on ``clk``. ``pd_ack`` comes from a ``clk``
+register. The SoC treats the pair as a four-phase handshake, and ``clk`` must keep running throughout.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 52 40
 
-   * - Tap
-     - 1
+   * - Step
+     - What happens
+     - Clock cycles
+   * - 1
+     - The SoC raises ``pd_req``.
+     -
+   * - 2
+     - The synchroniser passes it on and the controller closes the input at the next cell boundary, which cuts
+       the frame in progress.
+     - 2 for the synchroniser, 1 to enter the drain
+   * - 3
+     - The partition finishes every op in flight and every due sweep and sends the remaining mask bytes.
+     - depends on the traffic, and waits while the encoder stalls
+   * - 4
+     - Isolation goes on.
      - 2
-     - 3
-     - 4
-     - 5
-   * - x (um)
-     - 396.00
-     - 1,188.00
-     - 1,980.00
-     - 2,772.00
-     - 3,564.00
+   * - 5
+     - The partition reset goes on, and ``pd_ack`` rises one cycle later.
+     - 1
+   * - 6
+     - While ``pd_ack`` is 1 the SoC may switch VDD_SW off.
+     -
+   * - 7
+     - To resume, the SoC switches VDD_SW on and lowers ``pd_req`` only once VDD_SW is good.
+     -
+   * - 8
+     - After the synchroniser, ``pd_ack`` falls and the partition stays in reset with isolation on.
+     - 2 for the synchroniser, then 8
+   * - 9
+     - Isolation goes off, one cycle ahead of the reset, so the top first sees the partition's reset values.
+     - 1
+   * - 10
+     - The input opens and discards beats until one has ``tuser = 1``.
+     -
 
-These are ``x = (2i + 1) W / 10`` with W = 3,960.00 um. Our static IR drop, both levels together, stays within
-2% at 1.25 times the workload's power, measured from these taps only. The chip's own grid above TopMetal1 is not
-part of that budget.
-
-Pins and sides
-==============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 48 10 30
-
-   * - Edge
-     - Pins
-     - Count
-     - Where
-   * - north
-     - ``clk``, ``rst_n``, ``s_axis_cell_*``
-     - 29
-     - pin gap at x = 1,841 to 1,861 um
-   * - south
-     - ``m_axis_mask_*``
-     - 12
-     - pin gap at x = 1,841 to 1,861 um
-   * - east
-     - ``ring_*``, ``pd_req``, ``pd_ack``, ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
-     - 33
-     - along the east edge
-
-The north and south pins lie between two SRAMs, so the scaler and the encoder should place their ends of these
-streams near x = 1,851 um. The exact pin positions are in the LEF.
-
-Clocks
-======
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 60
-
-   * - Clock
-     - Period
-     - Notes
-   * - ``clk``
-     - 8.695 ns (115 MHz)
-     - datapath, SRAMs and BIST, must run while ``rst_n`` is low
-   * - ``ring_clk``
-     - 50 ns (20 MHz)
-     - asynchronous to ``clk``, must run when ``ring_rst_n`` is released
-   * - both
-     - 40 ns (25 MHz)
-     - scan shift
-
-The port budgets are 3.9 ns on the cell stream, 4.3 ns on the mask stream, 20 ns on the ring ports, half a
-``clk`` period on ``pd_ack`` and a quarter of the shift period on the test ports in shift mode. ``pd_req`` and
-``rst_n`` are asynchronous and go into our synchronisers. No path in the block runs from an input port straight
-to an output port.
+``pd_ack = 1`` therefore means that the datapath is isolated and held in reset, every list write-back has landed
+and the output is empty. The encoder must keep taking mask bytes during a request, or ``pd_ack`` never rises.
+Once the drain has started the sequence always completes to the powered-down state, even if ``pd_req`` falls. A
+``pd_req`` that rises again during steps 8 and 9 is served once the block runs again. While the block is powered
+down ``pd_ack`` simply follows the synchronised ``pd_req``, so it also rises after ``rst_n`` with ``pd_req`` high.
+The SoC ignores ``pd_ack`` while ``pd_req`` is low.
 
 Resets
 ======
 
-``rst_n`` must stay low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 2 ``ring_clk`` cycles. They
-may come in either order. ``rst_n`` keeps the learned lists and the ring's settings, and after it the block
-fetches the last settings sent over the ring by itself. ``ring_rst_n`` keeps the engine running with its
-settings. The interface specification lists what each reset does to a transfer in progress.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
 
-Cold start
-==========
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - asynchronous at the port, synchronised on both edges, ``clk`` must run while it is low
+   * - ``ring_rst_n``
+     - 2 ``ring_clk`` cycles
+     - asserted asynchronously, released on ``ring_clk``, and ``ring_clk`` must run when it is released
+   * - partition reset
+     - 8 ``clk`` cycles
+     - internal, from the power controller only
 
-The SRAM contents are undefined after VDD_AON comes up, so memory BIST must run once before the first frame.
+The two external resets may come in either order. ``rst_n`` keeps the learned lists and the ring's settings, and
+afterwards the block fetches the last settings sent over the ring by itself. ``rst_n`` during a BIST abandons the
+BIST, which must then run again. ``ring_rst_n`` leaves the engine running with its settings. The interface
+specification gives what each reset does to a transfer in progress.
+
+Cold start and BIST over the ring
+=================================
+
+The SRAM contents are undefined after VDD_AON comes up, so memory BIST must run once before the first frame. Its
+last March element writes zeros, which leaves every list empty.
 
 1. Apply ``rst_n`` and ``ring_rst_n``, with ``pd_req`` low if VDD_SW is good or high if it is off.
-2. Send a BIST command over the ring (a word with bit 63 set).
-3. Read the status until ``bist_done`` is 1, and check ``bist_pass``. A failing macro shows in ``bist_fail``.
-4. Send the settings and read the status until ``update_busy`` is 0.
-5. Start the cell stream with a start of frame.
+2. Shift a word with bit 63 set into the ring, 64 shifts with bit 0 first, and pulse ``ring_update``. That is
+   the BIST command. Bits 62:0 are ignored.
+3. Pulse ``ring_capture``, keep ``ring_shift``, ``ring_capture`` and ``ring_update`` low for four ``ring_clk``
+   edges, then shift the status word out of ``ring_sdo``, bit 0 first. Repeat until ``bist_done`` (bit 2) is 1.
+4. Check ``bist_pass`` (bit 3). A failing macro shows in ``bist_fail``, bits 7:4 for codeword macros A0 to A3,
+   bits 11:8 for B0 to B3, bit 12 for count macro A and bit 13 for count macro B.
+5. Send the settings and read the status until ``update_busy`` (bit 0) is 0.
+6. Start the cell stream with a start of frame.
 
-BIST takes about 49 us (estimate). It may run with VDD_SW off. An ``rst_n`` during a BIST abandons it, and the
-BIST must then run again.
+The March takes 5,632 ``clk`` cycles plus a few for the last compare, about 49 us at 115 MHz. The partition is
+isolated and held in reset while it runs, so BIST may run with VDD_SW off. A BIST command that arrives while the
+datapath runs first drains it as for a power-down, which cuts the frame in progress. A BIST command during a
+BIST is ignored.
 
-The scaler
-==========
+Isolation clamps
+================
+
+Every partition output into the always-on domain passes a clamp in the always-on region, one ``sg13g2_and2_1``
+per bit driven by the power controller, and every clamp holds 0 while the partition is isolated. That includes
+the macro addresses and write data, so no partition output floats while VDD_SW is off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Clamped signals
+     - Bits
+     - Value while isolated
+   * - ``men``, ``wen``, ``ren`` of every macro
+     - 30
+     - 0
+   * - address and write data of every macro
+     - 612
+     - 0
+   * - ``s_axis_cell_tready``
+     - 1
+     - 0
+   * - ``m_axis_mask_tdata``, ``tuser``, ``tlast``, ``tvalid``
+     - 11
+     - 0
+   * - ``scan_out`` of the partition chains
+     - 8
+     - 0
+   * - ``settings_load``, ``frame_start``, ``drained``
+     - 3
+     - 0
+
+Note that the last build and its UPF still leave the 612 address and data bits unclamped, because every macro
+ignores them while its enables are held low. The clamps on them come with the next build, and the hand-off UPF
+follows. Outputs driven from the top, such as ``pd_ack`` and ``ring_sdo``, need no clamp. In test mode the
+isolation is off, so the partition's chains shift.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 10 26
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Where, last build
+   * - north
+     - ``clk``, ``rst_n``, ``s_axis_cell_*``
+     - 29
+     - Metal2
+     - x = 1,844.64 to 1,860.96 um
+   * - south
+     - ``m_axis_mask_*``
+     - 12
+     - Metal2
+     - x = 1,853.76 to 1,860.96 um
+   * - east
+     - ``ring_*``, ``pd_req``, ``pd_ack``, ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 33
+     - Metal3
+     - y = 249.90 to 711.06 um
+
+The north and south pins lie in the gap between the count macro and slot 2 of each macro row, so the scaler and
+the encoder should place their ends of these streams near that gap. The gap widens from 20.16 to 40.32 um with
+the new outline, so the pins will move. The hand-off's ``pin_order.csv`` gives every port with its direction,
+edge, layer and the centre of its pin, and the LEF gives the shapes.
+
+Clocks and port budgets
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Modes
+     - Period
+     - Notes
+   * - ``clk``
+     - func, mbist
+     - 8.695 ns
+     - datapath, SRAMs, BIST, power controller
+   * - ``ring_clk``
+     - func, mbist
+     - 50 ns
+     - configuration ring, asynchronous to ``clk``
+   * - both
+     - shift
+     - 40 ns
+     - scan shift at 25 MHz
+
+The budgets are the time the chip may take outside our ports. They count from the clock's mean arrival at our
+registers, which the hand-off SDC names as a ``-reference_pin``. Every input is driven by ``sg13g2_buf_2`` and
+every output loads 10 fF. The minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Ports
+     - Clock
+     - func and mbist
+     - shift
+   * - ``s_axis_cell_*``, both directions
+     - ``clk``
+     - 3.9 ns
+     - 10 ns
+   * - ``m_axis_mask_*``, both directions
+     - ``clk``
+     - 4.3 ns
+     - 10 ns
+   * - ``pd_ack``
+     - ``clk``
+     - 4.3475 ns
+     - 10 ns
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk``
+     - 4.3475 ns
+     - 10 ns
+   * - ``ring_rst_n``, ``ring_sdi``, ``ring_shift``, ``ring_capture``, ``ring_update``, ``ring_sdo``
+     - ``ring_clk``
+     - 20 ns
+     - 10 ns
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``ring_clk``
+     - 25 ns
+     - 10 ns
+
+``rst_n`` and ``pd_req`` are asynchronous and go into our synchronisers, so they carry no clock relation. We bound
+their path to the first flop by one ``clk`` period (8.695 ns). ``test_mode`` and ``scan_en`` are held at 0 in
+operation and at 1 while shifting. No path runs from an input port straight to an output port.
+
+Scan chains
+===========
+
+Every chain keeps to one clock and one power domain, and every chain shifts at 25 MHz with ``test_mode`` and
+``scan_en`` high. The lengths below are from ``make sim-scan`` on the last build's final netlists, which flushed
+all 11 chains and found 5,679 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 14 50
+
+   * - ``scan_in``, ``scan_out`` bit
+     - Domain
+     - Clock
+     - Registers, last build
+   * - 0, 2, 5
+     - switched
+     - ``clk``
+     - 584 each
+   * - 1, 3, 4, 6, 7
+     - switched
+     - ``clk``
+     - 585 each
+   * - 8
+     - always-on
+     - ``clk``
+     - 431
+   * - 9
+     - always-on
+     - ``clk``
+     - 430
+   * - 10
+     - always-on
+     - ``ring_clk``
+     - 141
+
+The longest chain has 585 registers. The partition's chain outputs are clamped to 0 unless ``test_mode`` is high.
+
+Keep-outs
+=========
+
+Our LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes nothing of its own on those
+layers over the block. TopMetal2 is free for the chip, which also drops its taps from there onto the points
+above. Our pins sit at the die edge on Metal2 (north and south) and Metal3 (east), and the chip reaches them from
+outside the outline.
+
+The scaler and the encoder
+==========================
 
 The scaler sends frames of 1,024 cells in raster order, RGB in ``tdata``, with ``tuser`` on cell 0. It may pause
 anywhere and may start a new frame at any time, which cuts the current one. It must accept back-pressure, about
 half the cycles on a sweep frame and, after a sweep frame that was cut early, a stop of up to about 9 us
-(estimate) while the block sweeps the lists the frame did not reach. Its outputs reach our pins within 3.9 ns
-of ``clk``.
-
-The event encoder
-=================
+(estimate) while the block sweeps the lists the frame did not reach.
 
 The encoder gets eight mask bits a byte, bit j of byte b for cell 8b + j. It should frame on ``tuser``, because
-``tlast`` marks only a complete frame, and a cut frame ends with a partial byte whose missing bits are 0 and
-which has no ``tlast``. It may stall the stream as long as it likes. The block then stops taking cells and loses
-nothing, but ``pd_ack`` waits for the stall to end. Our outputs are valid 4.3 ns before the next ``clk`` edge.
+``tlast`` marks only a complete frame, and a cut frame ends with a partial byte whose missing bits are 0 and which
+has no ``tlast``. It may stall the stream as long as it likes. The block then stops taking cells and loses
+nothing, but ``pd_ack`` waits for the stall to end.
 
 Hand-off views
 ==============
 
-The Makefile builds the views that integration needs.
+``make handoff`` builds the views into ``build/handoff`` from the final databases of both levels. It takes them
+from ``build/core`` and ``build/top`` unless ``HANDOFF_CORE`` and ``HANDOFF_TOP`` name other directories.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block
-   * - LEF
-     - the abstract, with pins on the sides above
-   * - Liberty
-     - the block's timing at the slow, typical and fast corners
-   * - netlist
-     - the final gate netlist of both levels
-   * - SPEF
-     - the extracted parasitics
-   * - SDC
-     - constraints for the func, shift and mbist modes
-   * - UPF
+   * - ``cbe_top/cbe_top.gds``
+     - the routed top with the partition's layout merged in, checked to hold one placed, non-empty ``cbe_core``
+   * - ``cbe_top/cbe_top.lef``
+     - the abstract of the top, with its pins and an obstruction on Metal1 to TopMetal1
+   * - ``cbe_top/cbe_top_CORNER.lib``
+     - the top as a block at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, in functional mode, each corner
+       from a session of its own
+   * - ``cbe_top/cbe_top.v``, ``cbe_core/cbe_core.v``
+     - the final netlists of both levels
+   * - ``cbe_top/cbe_top_CORNER.spef``, ``cbe_core/cbe_core_CORNER.spef``
+     - the parasitics of both levels at each corner, with the capacitance 12% up at slow and 12% down at fast
+   * - ``cbe_top/cbe_top_MODE.sdc``
+     - the top's constraints for func, shift and mbist
+   * - ``cbe_core/cbe_core_MODE.sdc``
+     - the partition's constraints for func and shift
+   * - ``cbe_top/cbe.upf``
      - the power intent, with both domains and the clamps
+   * - ``cbe_top/pin_order.csv``
+     - every port with its direction, edge, layer and the centre of its pin in microns
 
-The routed figures (area, timing, power and IR drop) go into the README as they are measured.
+Our own SDC takes its port budgets from procedures of the sign-off tool, so the hand-off writes resolved copies.
+We read each mode's SDC on the final database with the clock tree built, as sign-off does, and write back what it
+set, with the port budgets as plain ``set_input_delay`` and ``set_output_delay`` values and a ``-reference_pin``.
+Each copy is then read alone into OpenSTA against the netlist and the parasitics, and the worst setup and hold
+slack at every corner and the slack through every port must equal the original's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 16 16 32
+
+   * - Level
+     - Mode
+     - Worst setup, slow (ns)
+     - Worst hold, fast (ns)
+     - Ports compared
+     - Result, last build
+   * - top
+     - func
+     - 0.5436
+     - 0.0598
+     - 74
+     - same as the original
+   * - top
+     - shift
+     - 2.8113
+     - 0.0598
+     - 74
+     - same as the original
+   * - top
+     - mbist
+     - 0.5436
+     - 0.0598
+     - 74
+     - same as the original
+   * - partition
+     - func
+     - \-0.2449
+     - 0.0363
+     - 1,284
+     - same as the original
+   * - partition
+     - shift
+     - 20.1211
+     - 0.0135
+     - 1,284
+     - same as the original
+
+``make handoff-sdc-broken`` raises the top's ``pd_ack`` output delay in the functional copy by 0.1 ns, which
+leaves the worst slack alone, and must fail this check.
+
+Open items
+==========
+
+The partition's own flow extracts one nominal SPEF for every corner, and its Liberty and our flat timing were
+made from it. With its capacitance scaled by 1.12 at the slow corner, as in the hand-off SPEF and the top's own
+views, the partition's worst functional setup slack is -0.2449 ns in ``make handoff``, against +0.059 ns in its
+sign-off run 7. The top's Liberty holds the partition's timing from the nominal SPEF, so a chip-level run on
+the slow SPEF will see a miss that the Liberty does not show. Until we settle which extraction sign-off's figure
+rests on, the partition's slow-corner SPEF in the hand-off is not agreed.
+
+The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
+the SDC of each mode.
