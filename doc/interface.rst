@@ -216,10 +216,16 @@ byte always comes out before the next frame's first byte.
 
 Once ``m_axis_mask_tvalid`` is 1, it stays 1 with the same byte until the transfer. The only exception is
 ``rst_n``, which drops ``tvalid`` and loses every byte not yet transferred. ``m_axis_mask_tready`` may stay low
-as long as the encoder likes. A cell that starts a byte then waits in the input until the 4-byte output FIFO
-has a free byte for it, and ``s_axis_cell_tready`` falls once the input's two-beat queue is full, so the block
-may hold up to two beats beyond the free FIFO bytes. No bit is lost and the pipeline never stalls on
-``m_axis_mask_tready``.
+as long as the encoder likes. A cell that starts a byte is then not accepted until the 4-byte output FIFO has
+a free byte for it, so ``s_axis_cell_tready`` falls at that cell. No bit is lost and the pipeline never stalls
+on ``m_axis_mask_tready``.
+
+``s_axis_cell_tready`` is high only when the next cell's read slot is already settled, so an accepted cell
+never waits behind anything. On a plain frame it falls for a cycle only after a frame of odd length. On a
+sweep frame it is low about half the time, because the sweep owns half the read slots. It is also low while
+the output FIFO has no free byte. The first beat of a frame is accepted without the slot check, because
+``tuser`` is not known before the handshake. When that frame's first cell has to wait for a frame-start hold,
+``tready`` stays low from the next cycle until the cell issues.
 
 Latency and throughput
 ----------------------
@@ -231,12 +237,14 @@ Latency and throughput
    * - Figure
      - Value
      - Condition
-   * - beat handshake to mask byte handshake, plain frame
+   * - beat handshake to mask byte handshake
      - at most 11 cycles (limit 12)
-     - from the cell that completes the byte, with ``tready`` high and no frame-start hold or interlock wait
-   * - the same on a dense sweep frame
+     - from the handshake of the cell that completes the byte, plain or sweep frame, any input gaps, output
+       ready since the byte's first cell
+   * - the same for a partial byte
      - at most 12 cycles
-     - input always valid, output always ready
+     - from what closes the byte, the handshake of the next frame's first beat or the second cycle after a
+       power-down or BIST request
    * - list read to its write-back
      - 9 cycles exactly
      - every op
@@ -247,10 +255,11 @@ Latency and throughput
      - about 2,048 cycles (estimate)
      - same conditions
 
-The first cell of a frame can be held after a sweep frame or when a settings update is pending, as the
-specification derives. On a sweep frame whose input has gaps, a cell can also wait for its group's match slot
-behind a sweep op, and the bench measured up to 15 cycles there. That wait is a stall of the match stream by
-the sweep, so the 12-cycle limit is not claimed for it. The longest hold follows a sweep frame cut after its first cell, about 9 us (estimate).
+The first cell of a frame can be held after a sweep frame, after a frame of fewer than 16 cells, or when a
+settings update is pending, as the specification derives. The hold shows as ``tready`` low after the frame's
+first beat, and the latency of a byte counts from its last cell, so the hold never adds to it. On a sweep frame
+the sweep's share of the slots likewise shows as ``tready`` low, whatever gaps the input has. The longest hold
+follows a sweep frame cut after its first cell, about 9 us (estimate).
 
 Configuration ring
 ==================

@@ -383,19 +383,22 @@ The count macro follows the same t-1, t, t+1, t+8 and t+9 edges from control-col
 t+6 is one of keep, age, update, insert or move for each slot. A move takes another slot's old codeword across
 the crossbar, which every slice exposes from a register at t+7.
 
-Two figures follow from the table. The read-to-write-back distance is 9 cycles exactly. A cell that issues at
-once reads at ``t = E + 3``, or ``E + 4`` after a one-cycle parity wait, and its byte can transfer at t+7, so
-the latency from the beat's handshake to its mask byte's handshake is at most 11 cycles on a plain frame (the
-limit is 12) when nothing stalls. No extra port register fits on either side. On a dense sweep frame, where the
-sweep shares the read slots with the cells, the latency is at most 12. On a sweep frame with input gaps a cell
-can wait longer behind the sweep, and the bench measured up to 15 cycles there. That is the sweep stalling the
-match stream, so we do not claim the limit of 12 for it.
+Two figures follow from the table. The read-to-write-back distance is 9 cycles exactly. The input takes a
+cell only when the read slot it will get is already settled and comes at most one cycle after the earliest, so
+the cell reads at ``t = E + 3``, or ``E + 4`` when its group's slot comes a cycle later. Its byte can transfer
+at t+7. The latency from the handshake of a byte's last cell to the mask byte's handshake is therefore at most
+11 cycles on plain and sweep frames alike, whatever the input gaps (the limit is 12). A partial byte that a new
+frame's first beat closes can take 12. A wait for the group's slot, for the sweep's share of the slots or for a
+free output byte shows as ``s_axis_cell_tready`` low before the handshake, never as a wait after it. A
+frame-start hold keeps only the frame's first cell waiting, with ``tready`` low behind it (see Slot schedule).
+No extra port register fits on either side.
 
 The output FIFO holds 4 bytes, and the input stage keeps a credit of the free ones. A cell that starts a byte
-issues only when a credit is free, and takes it. A byte that leaves the FIFO returns its credit one cycle late,
-through a register that keeps ``m_axis_mask_tready`` off the issue path. The input queue's ``tready`` depends
-only on the queue's own room, so the queue may hold up to two beats beyond the free FIFO bytes. Every cell that
-has issued finds room for its bit, and the pipeline never stalls on ``m_axis_mask_tready``.
+takes a credit at its handshake, and the input accepts such a cell only while a credit is free. A first cell
+held for the frame start takes its credit when it issues instead. A byte that leaves the FIFO returns its
+credit one cycle late, through a register that keeps ``m_axis_mask_tready`` off the input's paths. Every cell
+that has been accepted therefore finds room for its bit, and the pipeline never stalls on
+``m_axis_mask_tready``.
 
 Units
 =====
@@ -420,7 +423,7 @@ along the strip during matching.
    * - issue and interlock
      - ``cbe_issue``
      - partition, control column
-     - gives each read slot to a match or a sweep op, holds ops whose list has a write-back pending
+     - gives each read slot to a match or a sweep op, holds sweep ops whose list has a write-back pending
    * - matcher
      - ``cbe_matcher``
      - partition, one per slice
@@ -500,28 +503,51 @@ same macro.
      - write
      - read
 
-Back-to-back cells alternate groups, so a dense stream issues one cell per cycle. A cell that arrives in the
-wrong parity waits one cycle.
+Back-to-back cells alternate groups, so a dense stream issues one cell per cycle. The parity is bit 0 of a
+free-running two-bit slot phase, and bit 1 marks the sweep's own slots on a sweep frame (see Sweep order).
+
+We settle each cell's slot before we accept it. A cell goes to the first slot of its group, after the slot of
+the cell before it, that cells may use. The input stage counts the cycles to the last settled slot, and it
+raises ``s_axis_cell_tready`` for the next beat only when that beat's slot would come in the first or second
+cycle after the beat enters the queue. The issue unit then takes the queue head in exactly that slot, without
+a check of its own, so nothing after the handshake can delay a cell. A cell that arrives in the wrong parity
+still waits its one cycle, but a second wait, for the parity after a frame of odd length or for a sweep slot,
+shows as ``tready`` low. Each cell stays at most two cycles in the queue, so its two entries are always enough.
+The decision uses only registers and the port's ``tvalid`` and ``tuser``, which pick one of three prepared
+values, so ``tready`` stays a register and never depends on ``tvalid`` in its own cycle.
+
+The first cell of a frame is the one exception, because ``tuser`` is not known before the handshake. When no
+frame-start hold applies, the issue unit's ``start_clear`` lets the cell commit to the first slot of group A,
+at most two cycles after it enters, and the stream goes on without a gap. Otherwise the cell waits at the queue
+head alone, with ``tready`` low, until its hold ends. Its byte is completed, or closed by a cut, only by beats
+that come after it, so the wait never counts in a byte's latency.
 
 Interlock
 ---------
 
 An op whose issue register is loaded at edge X reads at X+2 and writes back at X+11. A later op on the same
 list must read after that edge, so it may issue at X+10 at the earliest. Ops of one group issue at even
-distances, so the issue unit holds a new op (match or sweep) whose group and word equal those of an op issued
-2, 4, 6 or 8 cycles earlier. There is no bypass. The same comparison catches a match after a sweep, a sweep
-after a match and a repeated cell after a short frame. For example, after a frame of one cell a new frame's
-cell 0 issued two cycles later waits until the first cell 0 has been written back.
+distances, so the issue unit holds a sweep op whose group and word equal those of an op issued 2, 4, 6 or 8
+cycles earlier. There is no bypass. This catches a sweep after its frame's match.
+
+A match op needs no comparison, because every other op on its list is far enough away. Its own frame's sweep
+of the list comes after it. The previous frame's sweep has landed before the frame's first cell issues, by the
+frame-start hold. The previous frame's match on the same list is separated from it by one op for every cell of
+that frame, so from 10 cells on the two are at least ten cycles apart. After a frame of fewer than 16 issued
+cells we therefore hold the next first cell until every op has landed. The limit of 16 is one test on the
+upper bits of the cell counter. For example, after a frame of one cell a new frame's cell 0 waits until the
+first cell 0 has been written back.
 
 Sweep order
 -----------
 
-On a sweep frame each group's read slots alternate between match priority and sweep priority while the frame's
-cells are coming. A slot whose preferred kind has nothing ready goes to the other kind. A list is swept only
-after that frame's match op on it has issued, so the sweep pointer of a group never passes its match pointer,
-and the interlock then makes the sweep wait for the match's write-back. Once the frame is complete or cut, the
-sweep takes every slot until all 512 words of both groups are swept. The order on every list is therefore fixed
-and the masks never depend on input gaps.
+On a sweep frame, while the frame's cells are coming, cells may use only the slot phases 0 (group A) and 1
+(group B). Phases 2 and 3 belong to the sweep, which also takes any cell slot that no cell takes. Each group
+therefore gives half of its read slots to the sweep, and the share is fixed before any cell is accepted. A
+list is swept only after that frame's match op on it has issued, so the sweep pointer of a group never passes
+its match pointer, and the interlock then makes the sweep wait for the match's write-back. Once the frame is
+complete or cut, the sweep takes every slot until all 512 words of both groups are swept. The order on every
+list is therefore fixed and the masks never depend on input gaps.
 
 A sweep frame has 2,048 list ops against 1,024 on a plain frame, so a dense sweep frame takes about 2,048 cycles
 (estimate).
@@ -529,7 +555,8 @@ A sweep frame has 2,048 list ops against 1,024 on a plain frame, so a dense swee
 Settings per frame and the frame-start hold
 ===========================================
 
-The settings and the sweep flag of a frame are those held when its first cell issues. When an update is pending,
+The settings and the sweep flag of a frame are those held when its first cell issues, or when it is accepted
+if it commits to its slot at once. When an update is pending,
 the issue unit pulses ``settings_load`` at the frame start, and the top copies the held settings into the
 configuration copy at the next edge. The copy enters the partition at its east edge, up to 3.7 mm from a
 slice, so we register it once per slice, in a settings bank next to each slice, two edges after
@@ -538,7 +565,8 @@ first cell issues at least three edges after the load pulse and first uses a set
 it, so every cell of a frame sees one set of settings and one sweep flag. The top advances the frame counter on
 ``frame_start``.
 
-A ring update that the engine has acknowledged before frame k's first cell issues applies from frame k on.
+A ring update that the engine has acknowledged before frame k's first beat is accepted applies from frame k
+on. One acknowledged after that beat and before its cell issues applies from frame k or k + 1.
 
 Sweep frames come from a frame counter in ``cbe_pwr_ctrl`` (8 bits, reset by ``rst_n`` only), which counts frame
 starts. ``sweep_next = (sweep_period != 0) and (counter + 1 >= sweep_period)``, and after each frame start the
@@ -547,10 +575,11 @@ Nth, 2Nth and later multiples of N frames after ``rst_n`` are sweep frames. Disc
 are not counted. When ``sweep_period`` is lowered to or below the running count, the very next frame is a sweep
 frame and the count starts again from there, so a new period never waits for the counter to wrap.
 
-The first cell of a frame is held for two reasons. It waits until every due sweep write-back has landed, and,
-when a settings update is pending, until every op of the previous frame has landed. A write-back has landed
-once the macro has sampled it, 11 cycles after its op issued, so the first cell may issue 10 cycles after the
-last op it waits for. The hold is then bounded as follows.
+The first cell of a frame is held for three reasons. It waits until every due sweep write-back has landed.
+When a settings update is pending, or after a frame of fewer than 16 issued cells, it also waits until every
+op of the previous frame has landed. A write-back has landed once the macro has sampled it, 11 cycles after its
+op issued, so the first cell may issue 10 cycles after the last op it waits for. The hold is then bounded as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +591,8 @@ last op it waits for. The hold is then bounded as follows.
      - none
    * - plain, update pending
      - until the last op has landed, then three edges for the copy to reach the slices, about 13 cycles
+   * - plain, fewer than 16 cells issued
+     - until the last op has landed, at most ten cycles
    * - complete sweep frame
      - the sweep first takes every slot for the few lists that trail the match (about four per group,
        estimate), then at most ten cycles for the last sweep write-backs to land
@@ -569,7 +600,8 @@ last op it waits for. The hold is then bounded as follows.
      - about 1024 - n list sweeps at one per cycle, plus ten cycles
 
 The worst case is a sweep frame cut after its first cell, about 1,033 cycles or 9 us (estimate). The input
-keeps accepting until its two-entry queue is full, so the scaler sees this as back-pressure.
+accepts the first beat and then holds ``tready`` low until that cell issues, so the scaler sees the hold as
+back-pressure.
 
 Power-down and BIST
 ===================

@@ -72,12 +72,18 @@ module cbe_core
 
   logic                                take;
   logic                                head_valid;
+  logic                                head_first;
+  logic                                head_held;
   logic                                head_covered;
   logic [CELL_BITS-1:0]                head_index;
   logic                                input_empty;
   logic                                input_closed;
   logic                                byte_sent;
   logic                                output_empty;
+  logic [1:0]                          slot_phase;
+  logic                                frame_share;
+  logic                                next_share;
+  logic                                start_clear;
 
   logic                                issue_valid;
   logic                                issue_group;
@@ -128,8 +134,14 @@ module cbe_core
     .s_axis_cell_tready (s_axis_cell_tready),
     .close              (close),
     .byte_sent          (byte_sent),
+    .slot_phase         (slot_phase),
+    .frame_share        (frame_share),
+    .next_share         (next_share),
+    .start_clear        (start_clear),
     .take               (take),
     .head_valid         (head_valid),
+    .head_first         (head_first),
+    .head_held          (head_held),
     .head_covered       (head_covered),
     .head_index         (head_index),
     .empty              (input_empty),
@@ -145,11 +157,17 @@ module cbe_core
     .clk              (clk),
     .rst_n            (rst_n),
     .head_valid       (head_valid),
+    .head_first       (head_first),
+    .head_held        (head_held),
     .head_covered     (head_covered),
     .head_index       (head_index),
     .input_empty      (input_empty),
     .input_closed     (input_closed),
     .take             (take),
+    .slot_phase       (slot_phase),
+    .frame_share      (frame_share),
+    .next_share       (next_share),
+    .start_clear      (start_clear),
     .settings_pending (settings_pending),
     .sweep_next       (sweep_next),
     .settings_load    (settings_load),

@@ -1,8 +1,8 @@
 // Every cycle is the read slot of one bank group, and the issue unit gives it to the cell at the input queue
-// head (a match op) or to the sweep of the next list of that group. It holds any op whose list was issued 2, 4,
-// 6 or 8 cycles earlier, because that list has not been written back yet. Each issued op then travels down a
-// control-column pipeline to the count macro, the decision and the output stage, and the unit also sequences
-// frame starts, the settings load and the drain before power-down.
+// head (a match op) or to the sweep of the next list of that group. A cell takes the first slot of its group
+// that cells may use, which the input stage has already settled, and the sweep takes every slot left free,
+// holding any sweep op whose list was issued 2, 4, 6 or 8 cycles earlier. Each issued op then travels down a
+// control-column pipeline, and the unit also sequences frame starts, the settings load and the drain.
 
 module cbe_issue
   import cbe_pkg::*;
@@ -12,11 +12,19 @@ module cbe_issue
 
   // Input queue head
   input  logic                 head_valid,
+  input  logic                 head_first,
+  input  logic                 head_held,
   input  logic                 head_covered,
   input  logic [CELL_BITS-1:0] head_index,
   input  logic                 input_empty,
   input  logic                 input_closed,
   output logic                 take,
+
+  // Slot schedule to the input stage
+  output logic [1:0]           slot_phase,
+  output logic                 frame_share,
+  output logic                 next_share,
+  output logic                 start_clear,
 
   // Frame, settings and power-down handshake
   input  logic                 settings_pending,
@@ -68,6 +76,10 @@ module cbe_issue
   localparam logic [WORD_BITS:0] SWEEP_DONE = (WORD_BITS + 1)'(WORDS);
   localparam logic [CELL_BITS-1:0] LAST_CELL = CELL_BITS'(CELLS - 1);
 
+  // A previous frame of at least this many issued cells keeps every op of it at least ten cycles ahead of the
+  // same list in the next frame, so the next frame needs no landing wait.
+  localparam int SHORT_FRAME_BITS = 4;
+
   logic                                  slot_group;
 
   logic                                  sweep_next_seen;
@@ -75,7 +87,6 @@ module cbe_issue
   logic                                  sweep_frame;
   logic [CELL_BITS:0]                    issued_cells;
   logic [1:0][WORD_BITS:0]               sweep_pointer;
-  logic [1:0]                            sweep_turn;
 
   logic [AGE_BITS-1:0]                   op_age;
   logic                                  settings_loaded;
@@ -91,10 +102,9 @@ module cbe_issue
 
   logic [WORD_BITS-1:0]                  head_word;
   logic                                  head_group;
-  logic                                  head_first;
   logic                                  head_last;
-  logic                                  head_busy;
-  logic                                  head_ready;
+  logic                                  head_slot;
+  logic                                  cell_slot;
 
   logic [WORD_BITS:0]                    slot_pointer;
   logic [WORD_BITS-1:0]                  sweep_word;
@@ -107,27 +117,31 @@ module cbe_issue
   logic                                  frame_cut;
   logic                                  cells_over;
   logic                                  landed;
+  logic                                  short_frame;
   logic                                  load_needed;
   logic                                  load_waiting;
   logic                                  load_now;
+  logic                                  start_open;
   logic                                  start_ready;
-  logic                                  match_ready;
   logic                                  issue_sweep_now;
   logic                                  frame_begin;
 
-  // Free-running slot parity
+  // Free-running slot phase
+  // Bit 0 is the group that reads. On a sweep frame bit 1 marks the sweep's own slots.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_group <= 1'b0;
+      slot_phase <= '0;
     end else begin
-      slot_group <= !slot_group;
+      slot_phase <= slot_phase + 1'b1;
     end
   end
 
+  assign slot_group = slot_phase[0];
+
   // Sweep flag, registered at the east edge
   // The top's frame counter moves one edge after frame_start and this register one edge later. The next
-  // frame's first cell is cell 0 again and waits at least ten cycles for the interlock, so it never samples
-  // a stale flag.
+  // frame's first cell follows at least 16 issued cells or waits for every op to land, so it never samples a
+  // stale flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_next_seen <= 1'b0;
@@ -139,16 +153,14 @@ module cbe_issue
   // Head cell
   assign head_word = head_index[CELL_BITS-1:1];
   assign head_group = head_index[0];
-  assign head_first = head_valid && head_index == '0;
   assign head_last = head_index == LAST_CELL;
 
-  // Interlock against ops 2, 4, 6 and 8 cycles back. Those were issued in slots of the current parity, so they
-  // belong to the current group and only the word needs comparing.
+  // Sweep interlock against ops 2, 4, 6 and 8 cycles back. Those were issued in slots of the current parity,
+  // so they belong to the current group and only the word needs comparing. A match op needs no such check,
+  // since its frame's sweep of the list comes after it and the frame-start hold covers the frame before.
   always_comb begin
-    head_busy = 1'b0;
     sweep_busy = 1'b0;
     for (int s = 1; s <= DECIDE_STAGE; s += 2) begin
-      head_busy = head_busy || (stage_valid[s] && stage_word[s] == head_word);
       sweep_busy = sweep_busy || (stage_valid[s] && stage_word[s] == sweep_word);
     end
   end
@@ -166,19 +178,28 @@ module cbe_issue
   assign sweep_ready = sweep_left && !sweep_busy && (cells_over || sweep_matched);
 
   // Frame start holds
+  // start_clear tells the input stage that a first cell accepted now may issue at its first slot. After a
+  // sweep frame or a short frame it needs every op landed and no cell queued. It leaves out the load states,
+  // which only a held first cell can be in, and the input stage commits no cell while one waits.
   assign landed = op_age >= LANDED_AGE;
+  assign short_frame = issued_cells[CELL_BITS:SHORT_FRAME_BITS] == '0;
   assign load_needed = settings_pending && !settings_loaded;
   assign load_waiting = settings_loaded && load_delay != '0;
-  assign start_ready = !sweep_due && !load_needed && !load_waiting && (landed || !sweep_frame);
-  assign load_now = head_first && !sweep_due && load_needed && landed;
+  assign start_open = !sweep_due && !load_needed && !load_waiting;
+  assign start_ready = start_open && (landed || !(sweep_frame || short_frame));
+  assign start_clear = !sweep_due && !settings_pending && (!(sweep_frame || short_frame) || (landed && input_empty));
+  assign load_now = head_held && !sweep_due && load_needed && landed;
 
-  // Match candidate
-  assign head_ready = head_valid && head_covered && head_group == slot_group && !head_busy;
-  assign match_ready = head_ready && (start_ready || !head_first);
+  assign frame_share = sweep_frame;
+  assign next_share = sweep_next_seen;
 
   // Slot arbitration
-  assign issue_sweep_now = sweep_ready && (cells_over || sweep_turn[slot_group] || !match_ready);
-  assign take = match_ready && !issue_sweep_now;
+  // A cell takes its group's slot unless the sweep owns it. A first cell takes any slot of group A, once
+  // committed or once its hold ends. The sweep takes every slot that no cell takes.
+  assign head_slot = head_valid && head_group == slot_group;
+  assign cell_slot = head_first ? !head_held || (head_covered && start_ready) : !(sweep_frame && slot_phase[1]);
+  assign take = head_slot && cell_slot;
+  assign issue_sweep_now = sweep_ready && !take;
   assign frame_begin = take && head_first;
 
   // Frame and sweep progress
@@ -188,12 +209,7 @@ module cbe_issue
       sweep_frame <= 1'b0;
       issued_cells <= '0;
       sweep_pointer <= {2{SWEEP_DONE}};
-      sweep_turn <= '0;
     end else begin
-      if (frame_open) begin
-        sweep_turn[slot_group] <= !sweep_turn[slot_group];
-      end
-
       if (issue_sweep_now) begin
         sweep_pointer[slot_group] <= slot_pointer + 1'b1;
       end
@@ -214,7 +230,6 @@ module cbe_issue
         sweep_frame <= sweep_next_seen;
         issued_cells <= (CELL_BITS + 1)'(1);
         sweep_pointer <= sweep_next_seen ? '0 : {2{SWEEP_DONE}};
-        sweep_turn <= '0;
       end
     end
   end
