@@ -134,3 +134,77 @@ each row names the bench run or flow run that covers it.
      - ``tuser`` is the frame boundary. ``tlast`` comes only on byte 127 of a complete frame, and a partial byte
        is flushed without ``tlast``.
      - frames run
+
+Reset coverage
+==============
+
+The reset cases that the requirements ask for are checked as follows. The specification's section on how the
+resets are tested gives the handshake points, and every ``rst_n`` pulse of the bench lasts 4 ``clk`` cycles and
+every ``ring_rst_n`` pulse 2 ``ring_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Case
+     - Run
+     - What the bench does and checks
+   * - ``rst_n`` alone in mid-traffic
+     - resets
+     - Three pulses at random moments of random frames with input gaps and output stalls, and four more in
+       the case where the model cuts a frame. The masks after each match the model, and the partial bytes are
+       lost.
+   * - ``ring_rst_n`` alone in mid-traffic
+     - resets
+     - Two pulses while cells flow, the second part way through shifting a settings word in, and pulses at
+       random moments of the case. The engine keeps its settings and the masks still match the model.
+   * - partition reset alone in mid-traffic
+     - power
+     - ``pd_req`` in mid-frame, at a frame's last cell, with the output stalled and withdrawn before
+       ``pd_ack``, each followed by the model's masks.
+   * - no transfer while the logic behind a port is in reset
+     - every run
+     - The port monitor holds ``s_axis_cell_tready`` and the whole mask output at 0 from the third edge of
+       ``rst_n`` until 10 cycles after the synchronised release, through isolation and through the partition
+       reset. ``ring_sdo`` must be 0 during ``ring_rst_n``.
+   * - a beat in the first cycle after ``rst_n``
+     - resets
+     - After each ``rst_n`` in traffic and after the case's first reset, the next beat is offered from the
+       first falling edge after the release, and the first beats taken are discarded until ``tuser``.
+   * - a ring access at the first edge after ``ring_rst_n``
+     - resets
+     - A shift, a settings write or a status capture starts at the first edge when the release comes just
+       after a ``ring_clk`` edge, and after the third edge otherwise. The two ignored edges must leave the
+       chain's reset zeros in place, and the first word shifted out must be all zeros.
+   * - a beat in the first cycle after the partition reset
+     - power
+     - The next beat is offered as soon as ``pd_ack`` falls, so it waits at the port while the partition
+       wakes and meets the first cycle in which ``tready`` may rise.
+   * - both resets at their minimum length together
+     - resets
+     - At power-up, twice in traffic, in the case's both-resets step and before the case. The engine ends with
+       the defaults, and the case sends its shadow again.
+   * - from a random start state
+     - resets, gatesim
+     - The run's first pulse of both resets comes 5 to 20 cycles after the simulator's random initial state.
+       On the netlists every run also starts from three random states and from all ones.
+   * - ``rst_n`` or ``ring_rst_n`` in a settings handshake
+     - resets
+     - Each reset alone at each of the 20 points. After ``rst_n`` the engine holds the last settings sent,
+       after ``ring_rst_n`` the old or the new settings whole, which the frame counter shows through the sweep
+       period.
+   * - ``rst_n`` or ``ring_rst_n`` in a status handshake
+     - resets
+     - Each reset alone at each of the 20 points, powered down. The next status read must land with
+       isolation and ``pd_ack`` set and the handshake idle.
+   * - ``rst_n`` or ``ring_rst_n`` in a BIST command handshake
+     - resets
+     - Each reset alone at each of the 20 points, powered down. After ``ring_rst_n`` the command is taken or
+       not and no BIST has finished. A BIST running after ``rst_n`` (a command still in its handshake is
+       taken when the reset ends) gets a second ``rst_n``, after which no BIST may be running, done or
+       passed. The case's own BIST then shows that the handshake still works.
+
+Three cases are covered only in part. After the first 12 cycles of a handshake only every third cycle gets a
+reset, which keeps the run short. The resend level that asks the ring for its shadow after ``rst_n`` meets
+``ring_rst_n`` only when both resets overlap, not at each of its cycles. The partition reset's length is fixed
+by the power controller, so the bench cannot shorten it and only checks that ``tready`` stays low for it.

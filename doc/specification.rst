@@ -759,6 +759,34 @@ cycles are margin for the reset tree along the 4 mm strip. RELEASE lifts isolati
 so the top first sees the partition's reset values and no port accepts a transfer while the partition is in
 reset.
 
+How the resets are tested
+-------------------------
+
+Every reset case runs in the bench's ``resets`` run unless the table says otherwise, and every pulse there has
+its minimum length. The transfers between the clocks are the settings, status and BIST command handshakes, and
+the bench resets each of them at 20 points after the ``ring_clk`` edge that starts it. The points are every
+``clk`` cycle for the first 12 cycles and then every third cycle up to 36 cycles (about six ``ring_clk``
+cycles), each at a random moment within its cycle. The design review lists what each case checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Run
+   * - each reset alone, in mid-traffic
+     - ``resets`` for ``rst_n`` and ``ring_rst_n``, ``power`` for the partition reset
+   * - an access in the first cycle after each reset ends
+     - ``resets``, and ``power`` for the partition reset
+   * - each reset at its minimum length, alone and both together
+     - ``resets``
+   * - from a random start state
+     - ``resets``, and every run on the netlists from three random starts and from all ones
+   * - ``rst_n`` and ``ring_rst_n`` at those points of a settings, status or BIST command handshake
+     - ``resets``
+   * - no port takes a transfer while the logic behind it is in reset
+     - every run, through the bench's port monitor
+
 Clocking
 ========
 
