@@ -76,9 +76,10 @@ each row names the bench run or flow run that covers it.
        pin gap needs at least 14 um for 29 pins. At 6 slots the row is 4,944 um and a 4:1 outline that long is
        about 44% utilised.
      - high
-     - Side and macro gaps of 10.08 um, a pin gap of 20.16 um and a core margin of 5.04 um. Trial synthesis
-       set ``MAIN_SLOTS`` to 2, so a row of five macros is 3,445.28 um, and the outline was derived again for
-       it, 3,960.00 by 990.36 um. Top place 2 measured 53.7% over both levels.
+     - Side and macro gaps of 10.08 um, a pin gap of 40.32 um and a core margin of 5.04 um. Trial synthesis
+       set ``MAIN_SLOTS`` to 2, so a row of five macros is 3,465.44 um. The outline was derived again from
+       the areas measured at RTL freeze, 4,103.04 by 1,024.38 um for 52% over both levels; the first outline,
+       3,960.00 by 990.36 um, reached 55.8%.
      - top place 2, with the floorplan check of row length, gaps and utilisation
    * - DR-9
      - The cell ceilings of the size check are 56,000 and 8,000, twice the estimates of 28,000 and 4,000, so

@@ -928,7 +928,17 @@ Floorplan
 =========
 
 The outline is 4:1 and sits between the scaler to the north and the event encoder to the south. The figures are
-kept in ``flow/geometry.tcl`` on the row grid of 3.78 um and the site grid of 0.48 um.
+kept in ``flow/geometry.tcl`` on the row grid of 3.78 um and the site grid of 0.48 um, and both levels' flows
+read them from there.
+
+Deriving the die
+----------------
+
+We size the die from the areas measured at RTL freeze, 728,430 um² of partition cells, 129,168 um² of top cells
+and 1,291,438 um² of SRAMs, 2,149,036 um² in all. At 52% utilisation that needs a core of 4.133 mm². A die of
+8,548 sites by 271 rows, 4,103.04 by 1,024.38 um (ratio 4.005, 4.203 mm²), gives a core of 4.130 mm² once the
+flow snaps the core edges to the grid, from (5.28, 7.56) to (4,097.76, 1,016.82) um. Over the freeze areas that
+is 52.0%, and the clamps and buffer trees that closure adds move it by a few tenths of a point.
 
 Along the length
 ----------------
@@ -948,27 +958,25 @@ edge.
    * - two side gaps and three macro gaps at 10.08
      - 50.40
    * - pin gap beside the count macro
-     - 20.16
+     - 40.32
    * - row inside the core
-     - 3,445.28
+     - 3,465.44
    * - two core margins at 5.04
      - 10.08
    * - row with margins
-     - 3,455.36
+     - 3,475.52
    * - die width
-     - 3,960.00
+     - 4,103.04
    * - left empty at the east end of each row
-     - 504.64
+     - 627.52
 
-With ten macros the row no longer sets the die width. The die, 3,960.00 by 990.36 um (ratio 4.00), is the 4:1
-outline on the grid that we sized from trial synthesis for the utilisation target, and it is derived again at
-RTL freeze. Another ``MAIN_SLOTS`` needs a new outline, since at 3 the macros of a row take 4,159.20 um and at 4
-they take 4,943.68 um.
+Another ``MAIN_SLOTS`` needs a new outline, since at 3 the macros of a row take 4,159.20 um and at 4 they take
+4,943.68 um.
 
-The pin gap lies between the count macro and slot 2. With the rows starting at the west side gap it spans
-x = 1,841.04 to 1,861.20 um. On the north edge it takes ``clk``, ``rst_n`` and the cell stream, 29 pins, which
-need 13.92 um at the 0.48 um pitch of the vertical layers. On the south edge the same gap takes the 12 pins of
-the mask stream.
+The pin gap lies between the count macro and slot 2, from x = 1,841.04 to 1,881.36 um. On the north edge it
+takes ``clk``, ``rst_n`` and the cell stream, and on the south edge the 12 pins of the mask stream. The
+partition's stream pins under the gap sit on every third Metal2 track, 1.44 um apart, so global routing has
+room for them without overflow. The top's ports in the gap keep the 0.48 um minimum pitch.
 
 Across the height
 -----------------
@@ -990,14 +998,14 @@ Across the height
      - 0.18
      -
    * - south channel
-     - 52.92
-     - 14
+     - 68.04
+     - 18
    * - partition band
-     - 491.40
-     - 130
+     - 495.18
+     - 131
    * - north channel
-     - 52.92
-     - 14
+     - 68.04
+     - 18
    * - rounding to the row grid
      - 0.18
      -
@@ -1008,26 +1016,43 @@ Across the height
      - 5.04
      -
 
-The band between the macro rows is 597.60 um. Each channel runs along a row's pin edge and holds top-level rows
-for the capture registers, BIST comparators, clamps and repeaters. Per row these are 272 capture flops, 272
-comparator bits and 321 clamps, about 27,000 um² of cells (estimate) in a channel of about 209,000 um², so a
-channel is sized by its wiring rather than its cells. Each codeword macro has about 350 signal pins on its 784 um
-edge, and the BIST and isolation nets run the length of the strip. The channel height is checked by global
-routing, which no run has reached yet.
+The band between the macro rows is 631.62 um. Each channel runs along a row's pin edge and holds top-level rows
+for the capture registers, BIST comparators, isolation clamps and repeaters. Per row these are 272 capture
+flops, 272 comparator bits and 321 clamps. The half of each channel along the macros holds every macro's own
+capture registers, clock gate and clamps beside its pins, and the half beside the partition takes the BIST
+comparators and the buffer trees. The channels grew by 15.12 um each on this outline, which gives the buffer
+trees and the 612 new clamps their rows.
 
 Partition and east block
 ------------------------
 
-``cbe_core`` fills the band from x = 10.08 um to the east block, 3,734.40 by 491.40 um (1.84 mm²), at
-y = 249.48 um. Its slices line up under their macro columns and the control column under the count macros. Its
-pins are placed by query opposite the macro pins or capture registers they connect to. The abstract of core
-place 3 has 1,284 signal pins, so each long edge carries about 640 at an average pitch near 5.8 um.
+``cbe_core`` fills the band from x = 10.08 um to the east block, 3,754.56 by 495.18 um (1.859 mm²), at
+y = 264.60 um. Its slices line up under their macro columns and the control column under the count macros. Its
+pins are placed opposite the macro pins or capture registers they connect to.
 
 The east block holds the ring, the settings crossing, the power controller and the BIST. It starts 10.08 um
-east of the partition at x = 3,754.56 um and runs to the core edge at 3,954.72 um, 200.16 um wide, in the same
-band, with about 98,000 um² of area for about 35,000 um² of cells (estimate). The ring, power handshake and test
-pins, 33 in all, are on the east edge. The rows of the macro strips hold no cells, so the 504.64 um at the east
-end of each macro row stays empty.
+east of the partition at x = 3,774.72 um and runs to the core edge at 4,097.76 um, 323.04 um wide, in the same
+band. The ring, power handshake and test pins are on the east edge. The rows of the macro strips hold no cells,
+so the 627.52 um at the east end of each macro row stays empty.
+
+Clock trees
+-----------
+
+The partition's tree runs along its length from ``clk`` at the pin gap, and its Liberty views give the top its
+insertion delay as the clock tree path (1.38 to 1.80 ns at the slow corner on the last build). The top's tree is
+built to this plan, which ``flow/top/cts.tcl`` carries out.
+
+* The partition's clock pin is a sink of the top's tree, clocked early by the partition's insertion delay, so the
+  partition's registers land with the top's.
+* Each SRAM hangs on the clock gate of its own capture registers, a gate and a gated subtree ahead of them,
+  which the SRAM spends on its access time and the hold of its inputs.
+* Leaves drive at most 8 sinks, and no register lies more than 150 um from its leaf buffer, which keeps clock
+  slew at the typical corner under 150 ps.
+* Tree nets that run from one channel to the other cross the partition at planned TopMetal1 columns through a
+  pair of buffers.
+* Every register on a port path, found by timing paths through any logic, is clocked within 0.25 ns of the
+  latest of them, and every other register on ``clk`` within 0.4 ns of the mean of all ``clk`` registers and SRAM
+  clock pins, with delay cells at its clock pin where the tree is early.
 
 Utilisation
 -----------
@@ -1036,10 +1061,9 @@ Utilisation counts macros and standard cells of both levels over the core.
 
 ``U = (A_macros + A_cells_top + A_cells_partition) / A_core``
 
-The flow snaps the core to the site and row grid, from (5.28, 7.56) to (3,954.72, 982.80) um, 3,949.44 by
-975.24 um or 3,851,652 um². The ten macros take 1,291,438 um² of it (33.5%). The target of 52% was the basis of
-the die and leaves 711,000 um² for standard cells, about 17.4 um² per cell at 41,000 cells (estimate). Top place
-2 measured 53.7% over both levels, with the partition's placed cells from core place 3.
+The core is 4,092.48 by 1,009.26 um, 4,130,376 um², and the ten macros take 1,291,438 um² of it (31.3%).
+``make utilization`` reads both final databases and passes within one point of 52%. It failed as it should on
+the earlier 3,960.00 by 990.36 um outline, at 55.80%.
 
 Power grid and IR drop
 ======================
@@ -1061,16 +1085,16 @@ analysis is fed at those points only, at each level in its own coordinates.
      - y (um)
      - x of the feed points (um)
    * - top
-     - 3,960.00
-     - 495.18
-     - 396.00, 1,188.00, 1,980.00, 2,772.00, 3,564.00
+     - 4,103.04
+     - 512.19
+     - VSS 410.30, 1,230.91, 2,051.52, 2,872.13, 3,692.74, with VDD_AON 22.79 um west and VDD_SW 22.79 um east
    * - partition
-     - 3,734.40
-     - 245.70
-     - 373.44, 1,120.32, 1,867.20, 2,614.08, 3,360.96
+     - 4,103.04, the top's
+     - 242.59 (VDD_SW), 252.59 (VSS)
+     - 400.22, 1,220.83, 2,041.44, 2,862.05, 3,682.66
 
-In die coordinates the partition's points lie at the height of the chip's taps and between 12 and 193 um west
-of them, and the top's TopMetal1 bridges that distance for VDD_SW.
+The partition's points are the chip's taps in its own coordinates (x less the partition's 10.08 um offset), on
+its Metal5 pair at mid-height, so the drops of both levels add along one path from each tap.
 
 Static IR drop must stay within 2% at 1.25 times the power of a dense match stream with the sweep running. Drop
 is linear in current, so at the workload's own power the limit is 2% / 1.25 = 1.6%. The drops of the two levels

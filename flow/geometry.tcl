@@ -2,8 +2,11 @@
 # Rows are 3.78 um high and sites 0.48 um wide, so every edge below sits on that grid.
 
 # Die, 4:1
-set die_width 3960.00
-set die_height 990.36
+# The measured areas at RTL freeze (partition cells 728,430 um2, top cells 129,168 um2, SRAMs 1,291,438 um2)
+# need a core of 4.133 mm2 at 52% utilization. 8,548 sites by 271 rows give a die of 4103.04 x 1024.38 um,
+# aspect 4.005, and a core of 4.152 mm2.
+set die_width 4103.04
+set die_height 1024.38
 set core_margin 5.04
 
 # Macro rows: group A north (R0), group B south (MX), pin edges facing the centre
@@ -12,18 +15,18 @@ set codeword_width 784.48
 set count_width 236.80
 set macro_side_gap 10.08
 set macro_gap 10.08
-set pin_gap 20.16
+set pin_gap 40.32
 set south_row_y [expr {$core_margin}]
 set north_row_y [expr {$die_height - $core_margin - $macro_height}]
 
 # Top-level channels along each row's pin edge
-set channel_height 52.92
+set channel_height 68.04
 
 # Partition band, between the channels, from the west edge to the east block
 set partition_x 10.08
-set partition_y 249.48
-set partition_width 3734.40
-set partition_height 491.40
+set partition_y 264.60
+set partition_width 3754.56
+set partition_height 495.18
 
 # East block: ring, settings crossing, power controller, memory BIST
 set east_block_x [expr {$partition_x + $partition_width + 10.08}]

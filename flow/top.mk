@@ -41,7 +41,7 @@ $(TOP)/pdn.odb: flow/top/pdn.tcl flow/top/feed_points.tcl $(TOP)/scan.odb $(TOP_
 	$(call run,top pdn,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/pdn.log,$(TOP_TIME))
 
 # Placement also writes the timing report, the IR-drop estimate and the layout picture.
-$(TOP)/place.odb: flow/top/place.tcl $(TOP)/pdn.odb flow/top/feed_points.tcl flow/top/layout_image.py \
+$(TOP)/place.odb: flow/top/place.tcl flow/top/trees.tcl $(TOP)/pdn.odb flow/top/feed_points.tcl flow/top/layout_image.py \
     constraints/cbe_top_func.sdc $(TOP_COMMON)
 	$(call run,top placement,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/place.log,$(TOP_TIME))
 

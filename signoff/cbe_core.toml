@@ -116,5 +116,5 @@ reason = "The partition's scan flops replace its flops before the power grid, an
 workload = "test=workload"
 from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
-sources.VDD_SW = [["Metal5", 373.44, 240.70], ["Metal5", 1120.32, 240.70], ["Metal5", 1867.20, 240.70], ["Metal5", 2614.08, 240.70], ["Metal5", 3360.96, 240.70]]
-sources.VSS = [["Metal5", 373.44, 250.70], ["Metal5", 1120.32, 250.70], ["Metal5", 1867.20, 250.70], ["Metal5", 2614.08, 250.70], ["Metal5", 3360.96, 250.70]]
+sources.VDD_SW = [["Metal5", 400.22, 242.59], ["Metal5", 1220.83, 242.59], ["Metal5", 2041.44, 242.59], ["Metal5", 2862.05, 242.59], ["Metal5", 3682.66, 242.59]]
+sources.VSS = [["Metal5", 400.22, 252.59], ["Metal5", 1220.83, 252.59], ["Metal5", 2041.44, 252.59], ["Metal5", 2862.05, 252.59], ["Metal5", 3682.66, 252.59]]

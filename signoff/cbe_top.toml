@@ -162,6 +162,6 @@ reason = "Four-phase BIST acknowledge from clk. The level holds until the ring s
 workload = "test=workload"
 from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
-sources.VDD_AON = [["TopMetal1", 374.00, 495.18], ["TopMetal1", 1166.00, 495.18], ["TopMetal1", 1958.00, 495.18], ["TopMetal1", 2750.00, 495.18], ["TopMetal1", 3542.00, 495.18]]
-sources.VSS = [["TopMetal1", 396.00, 495.18], ["TopMetal1", 1188.00, 495.18], ["TopMetal1", 1980.00, 495.18], ["TopMetal1", 2772.00, 495.18], ["TopMetal1", 3564.00, 495.18]]
-sources.VDD_SW = [["TopMetal1", 418.00, 495.18], ["TopMetal1", 1210.00, 495.18], ["TopMetal1", 2002.00, 495.18], ["TopMetal1", 2794.00, 495.18], ["TopMetal1", 3586.00, 495.18]]
+sources.VDD_AON = [["TopMetal1", 387.51, 512.19], ["TopMetal1", 1208.12, 512.19], ["TopMetal1", 2028.73, 512.19], ["TopMetal1", 2849.34, 512.19], ["TopMetal1", 3669.95, 512.19]]
+sources.VSS = [["TopMetal1", 410.30, 512.19], ["TopMetal1", 1230.91, 512.19], ["TopMetal1", 2051.52, 512.19], ["TopMetal1", 2872.13, 512.19], ["TopMetal1", 3692.74, 512.19]]
+sources.VDD_SW = [["TopMetal1", 433.09, 512.19], ["TopMetal1", 1253.70, 512.19], ["TopMetal1", 2074.31, 512.19], ["TopMetal1", 2894.92, 512.19], ["TopMetal1", 3715.53, 512.19]]

@@ -141,12 +141,14 @@ for {set i 0} {$i < 8} {incr i} {
     lappend south_pins "m_axis_mask_tdata\[$i\]"
 }
 lappend south_pins m_axis_mask_tuser m_axis_mask_tlast m_axis_mask_tvalid m_axis_mask_tready
+# The stream pins take every third track, so that global routing sees no overflow over them.
+set stream_pitch [expr {3 * $track_x}]
 set gap_centre [expr {$stream_gap_x + $pin_gap / 2}]
 foreach {edge pins} [list north $north_pins south $south_pins] {
-    set first [expr {$gap_centre - ([llength $pins] - 1) * $track_x / 2}]
+    set first [expr {$gap_centre - ([llength $pins] - 1) * $stream_pitch / 2}]
     foreach name $pins {
         place_on_track $name $edge $first
-        set first [expr {$first + $track_x}]
+        set first [expr {$first + $stream_pitch}]
     }
 }
 

@@ -1,4 +1,13 @@
 # Clock trees of cbe_top, then repair with propagated clocks at the slow and fast corners
+#
+# The plan. The partition's clock pin is a sink whose insertion delay the tree builder reads from the
+# partition's Liberty views (its clock tree path, about 1.8 ns at the slow corner), so the top clocks that
+# pin early by that much and the partition's registers land with the top's. Each SRAM hangs on the clock
+# gate of its own capture registers, a gated subtree ahead of them. Leaves drive at most 8 sinks and reach
+# no register more than 150 um from their buffer. Nets that run between the channels cross the partition
+# at planned TopMetal1 columns. Every register on a port path, through logic or not, is brought within
+# 0.25 ns of the latest of them, and every other register on clk within 0.4 ns of the mean of all clk
+# registers and SRAM clock pins, with delay cells at its clock pin.
 
 source flow/top/setup.tcl
 read_db $build/place.odb
@@ -89,6 +98,35 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $loads] loads split over [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}] buffers"
 }
 
+# Leaf lengths
+# A leaf net may reach a register far from its buffer where the builder's clusters straddle a gap. One
+# capture register sat 560 um from its buffer and saw 172 ps of clock slew at the typical corner, against
+# 150. Registers more than 150 um from the driver of their leaf get a buffer of their own at their centre.
+set leaf_limit [expr {150 * $dbu}]
+set leaf_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {$far eq {}} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] / double($dbu)}]
+  set pins [lmap load $far { get_pins [[[lindex $load 0] getInst] getName]/CLK }]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_leaf_$leaf_index -net_name clknet_leaf_$leaf_index
+  puts [format "%s: %d registers more than 150 um from the driver get clkbuf_leaf_%d" [$net getName] [llength $far] $leaf_index]
+  incr leaf_index
+}
+
 # Clock crossings
 # Six of the tree's nets, the clk port's own among them, run from one channel to the other. Routed, the
 # port's net took 0.50 pF against 0.22 estimated, since it went round the east end, and the SRAMs in
@@ -107,15 +145,40 @@ file delete $report
 estimate_parasitics -placement
 
 # Port registers
-# Sign-off holds the registers at the top's clk ports, scan ports included, within 0.5 ns of their mean
-# clock arrival. The first flops of the two top chains are capture registers behind a clock gate, about
-# 1 ns later than the controller's registers at pd_ack, rst_n and pd_req, so each early one gets delay
-# cells ahead of its clock pin until it is within 0.25 ns of the latest at the slow corner.
+# Sign-off holds the registers on port paths within 0.5 ns of their mean clock arrival. Timing paths
+# name them, through any logic, in the functional mode that this SDC sets. The scan ports' first and
+# last flops are found by tracing buffers from the ports, since scan_en is held at 0 here. The first
+# flops of the two top chains are capture registers behind a clock gate, about 1 ns later than the
+# controller's registers at pd_ack, rst_n and pd_req.
+proc register_of {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} { return "" }
+  return [$inst getName]
+}
+
 proc port_registers {} {
   set block [ord::get_db_block]
   set found {}
+  set skip {clk ring_clk test_mode scan_en}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in $skip || [string match ring_* [get_full_name $port]]} continue
+    foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set register [register_of [get_property $path_end endpoint]]
+      if {$register ne ""} { dict set found $register 1 }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match ring_* [get_full_name $port]]} continue
+    foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+      set register [register_of [get_property $path_end startpoint]]
+      if {$register ne ""} { dict set found $register 1 }
+    }
+  }
+
   foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in {clk ring_clk test_mode scan_en} || [string match ring_* [$bterm getName]]} continue
+    if {![string match scan_* [$bterm getName]] || [$bterm getName] eq "scan_en"} continue
     set frontier [list [$bterm getNet]]
     for {set depth 0} {$depth < 8 && $frontier ne {}} {incr depth} {
       set next {}
@@ -153,13 +216,14 @@ proc slow_clock_arrival {inst} {
   return [sta::time_sta_ui [dict get [dict get $arrival clk] $slow]]
 }
 
-set registers [lmap register [port_registers] { expr {[slow_clock_arrival $register] eq "" ? [continue] : $register} }]
-set latest [tcl::mathfunc::max {*}[lmap register $registers { slow_clock_arrival $register }]]
-set dbu [$block getDbUnitsPerMicron]
+# Delay cells ahead of a register's clock pin until it is clocked no earlier than the target
 set delay_index 0
-foreach register $registers {
+proc delay_clock {register target} {
+  global delay_index
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   for {set round 0} {$round < 6} {incr round} {
-    set short [expr {$latest - 0.25 - [slow_clock_arrival $register]}]
+    set short [expr {$target - [slow_clock_arrival $register]}]
     if {$short <= 0} break
     set cell [expr {$short > 0.6 ? "sg13g2_dlygate4sd3_1" : ($short > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
     lassign [[$block findInst $register] getLocation] x y
@@ -169,7 +233,82 @@ foreach register $registers {
     incr delay_index
     estimate_parasitics -placement
   }
+}
+
+set registers [lmap register [port_registers] { expr {[slow_clock_arrival $register] eq "" ? [continue] : $register} }]
+set latest [tcl::mathfunc::max {*}[lmap register $registers { slow_clock_arrival $register }]]
+foreach register $registers {
+  delay_clock $register [expr {$latest - 0.25}]
   puts [format "Port register %s: clock at %.3f ns, latest %.3f ns" $register [slow_clock_arrival $register] $latest]
+}
+
+# Early registers
+# Every register and SRAM clock pin on clk stays within 0.5 ns of the mean at each corner, which our
+# clock report checks. Registers that the tree clocks more than 0.4 ns ahead of the mean at the slow
+# corner, most of the east block beside the root, get a delay cell between their leaf buffer and them,
+# one for the early registers of each leaf, in up to four rounds, until they are within 0.25 ns of it.
+# The partition's clock pin is not counted, since the tree clocks it early by its own insertion delay.
+proc clk_arrival {pin} {
+  global slow
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk]} { return "" }
+  return [sta::time_sta_ui [dict get [dict get $arrival clk] $slow]]
+}
+
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set register [register_of $pin]
+  if {$register ne "" && "clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+    lappend sinks $register
+  }
+}
+::clock_arrival::measure clk
+set arrivals [lmap register $sinks { clk_arrival [get_pins $register/CLK] }]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $codeword_master $count_master]} continue
+  foreach pin {A_CLK A_BIST_CLK} {
+    lappend arrivals [clk_arrival [get_pins [$inst getName]/$pin]]
+  }
+}
+set arrivals [lsearch -all -inline -not -exact $arrivals ""]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set dbu [$block getDbUnitsPerMicron]
+for {set round 0} {$round < 4} {incr round} {
+  ::clock_arrival::measure clk
+  set early {}
+  foreach register $sinks {
+    set arrival [clk_arrival [get_pins $register/CLK]]
+    if {$arrival ne "" && $arrival < $mean - ($round == 0 ? 0.4 : 0.25)} {
+      dict lappend early [[[[$block findInst $register] findITerm CLK] getNet] getName] [list $register $arrival]
+    }
+  }
+  if {$early eq {}} break
+  dict for {net members} $early {
+    set latest [tcl::mathfunc::max {*}[lmap member $members { lindex $member 1 }]]
+    set short [expr {$mean - 0.25 - $latest}]
+    set cell [expr {$short > 0.6 ? "sg13g2_dlygate4sd3_1" : ($short > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [[$block findInst [lindex $member 0]] getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    set x [expr {$x / [llength $members] / double($dbu)}]
+    set y [expr {$y / [llength $members] / double($dbu)}]
+    insert_buffer -buffer_cell $cell -load_pins [lmap member $members { get_pins [lindex $member 0]/CLK }] \
+      -location [list $x $y] -buffer_name clkdelay_$delay_index -net_name clknet_delay_$delay_index
+    incr delay_index
+  }
+  estimate_parasitics -placement
+  puts [format "Early registers, round %d: %d leaves delayed, mean %.3f ns" $round [dict size $early] $mean]
+}
+::clock_arrival::measure clk
+foreach register $sinks {
+  set arrival [clk_arrival [get_pins $register/CLK]]
+  if {$arrival ne "" && abs($arrival - $mean) > 0.4} {
+    puts [format "Register %s: clock at %.3f ns, mean %.3f ns" $register $arrival $mean]
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -15,29 +15,26 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# CUGR leaves Metal2 all but unused, so Metal4 and TopMetal1 carry every net out of the partition's
-# pin edges. They keep their whole capacity, because the gcell row on those edges lies mostly over
-# the partition and the stream pins' 28 nets have only about 0.6 of each track there.
+# FastRoute once left no wire on TopMetal1 over the partition and every net between the channels
+# overflowed, so these stages took CUGR. With the strip-wide nets built as trees along each channel and
+# the crossings at planned columns, FastRoute now routes the top without overflow, where CUGR left 873
+# units under the north macros' pin edges, so we are back on FastRoute. Metal4 and TopMetal1 keep their
+# whole capacity for the nets out of the partition's pin edges.
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
-tee -variable routing {global_route -use_cugr -verbose}
-regexp {Total wire overflow:\s+(\d+)} $routing -> overflow
-regexp {Bottleneck:\s+\((\d+), (\d+), (\d+)\)} $routing -> bottleneck_layer bottleneck_x bottleneck_y
-
-# Overflow at the partition's pin edges
-# CUGR's gcells are 7.2 um from the die origin, and the row that holds the partition's north pins lies
-# 6.5 um over the partition, so it counts little capacity where the detailed router has a free Metal2
-# track above every pin. Overflow whose worst edge sits in a gcell row on a pin edge therefore lets
-# detailed routing start. Any other overflow stops the flow.
-set block [ord::get_db_block]
-set tile [$block getGCellTileSize]
-set partition_box [[$block findInst u_core] getBBox]
-set edge_rows [list [expr {[$partition_box yMin] / $tile}] [expr {[$partition_box yMax] / $tile}]]
-if {$overflow > 0 && $bottleneck_y ni $edge_rows} {
-  error "global routing left $overflow wire overflow, so detailed routing does not start"
+tee -variable routing {global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose}
+set summary [string range $routing [string first "Final congestion report" $routing] end]
+set overflow [expr {[regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $summary -> total] ? $total : -1}]
+if {$overflow < 0} {
+  error "no congestion summary in the global router's report"
 }
+
+# Overflow
+# Detailed routing starts only from a global route without overflow. The stream pins once sat on every
+# Metal2 track of a 20 um gap and left 8 units there, which the detailed router absorbed. They now sit
+# on every third track of a 40 um gap.
 if {$overflow > 0} {
-  puts "Global routing left $overflow wire overflow, worst at gcell ($bottleneck_x, $bottleneck_y) on the partition's pin edge"
+  error "global routing left $overflow wire overflow, see $reports/route_congestion.rpt, so detailed routing does not start"
 }
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose

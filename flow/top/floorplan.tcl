@@ -101,11 +101,12 @@ foreach row_y [list $south_row_y $north_row_y] {
 
 # Capture guides
 # Each macro's capture registers, their clock gate and its enable register, and the clamps on the macro's
-# enables belong in the half of the channel along that macro's pin edge, so the 1.2 ns left after the
-# SRAM's access time is spent on the macro pin and not on a wire along the row. The other half, next to
-# the partition, is left to the BIST comparators and repair buffers. We record each macro's cells as a
-# group with its strip as a guide, and placement pulls strays into the strip before legalising. Fenced
-# regions would do the same, but the global placer diverges on regions beside the macro-row blockages.
+# enables, address and data belong in the half of the channel along that macro's pin edge, so the
+# 1.2 ns left after the SRAM's access time is spent on the macro pin and not on a wire along the row.
+# The other half, next to the partition, is left to the BIST comparators and repair buffers. We record
+# each macro's cells as a group with its strip as a guide, and placement pulls strays into the strip
+# before legalising. Fenced regions would do the same, but the global placer diverges on regions beside
+# the macro-row blockages.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -132,9 +133,9 @@ foreach group {a b} {
             if {$enable ne ""} { lappend members $enable }
           }
         }
-      } elseif {$pin in {A_MEN A_WEN A_REN}} {
+      } elseif {$pin in {A_MEN A_WEN A_REN} || [string match {A_ADDR*} $pin] || [string match {A_DIN*} $pin]} {
         set clamp [driver_of $net]
-        if {$clamp ne ""} { lappend members $clamp }
+        if {$clamp ne "" && ![[$clamp getMaster] isBlock]} { lappend members $clamp }
       }
     }
 

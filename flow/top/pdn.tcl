@@ -60,7 +60,7 @@ set group_pitch [expr {round($die_width / 60.0 * 100) / 100.0}]
 set strap_width 6.0
 set feed_width {VDD_AON 26.0 VSS 14.0 VDD_SW 14.0}
 foreach {net layer x y} $feed_points {
-  add_pdn_stripe -grid top -layer TopMetal1 -width [dict get $feed_width $net] -pitch [expr {$die_width / 5}] \
+  add_pdn_stripe -grid top -layer TopMetal1 -width [dict get $feed_width $net] -pitch [expr {round($die_width / 5 * 100) / 100.0}] \
     -offset [expr {$x - $core_x}] -number_of_straps 1 -nets $net
   dict set regular $net [expr {fmod($x - $core_x, $group_pitch)}]
   dict set tap_x $net $x
@@ -73,7 +73,7 @@ set vss_x [dict get $regular VSS]
 set column [expr {$core_x + $vss_x + round(($east_middle - $core_x - $vss_x) / $group_pitch) * $group_pitch}]
 set aon_shift [expr {[dict get $tap_x VDD_AON] - [dict get $tap_x VSS]}]
 foreach net {VDD_AON VSS} x [list [expr {$column + $aon_shift}] $column] {
-  add_pdn_stripe -grid top -layer TopMetal1 -width [dict get $feed_width $net] -pitch [expr {$die_width / 5}] \
+  add_pdn_stripe -grid top -layer TopMetal1 -width [dict get $feed_width $net] -pitch [expr {round($die_width / 5 * 100) / 100.0}] \
     -offset [expr {$x - $core_x}] -number_of_straps 1 -nets $net
 }
 

@@ -57,8 +57,8 @@ buffer_ports
 
 # Input buffers at the partition's pins
 # An input port that feeds the partition gets its buffer beside the partition pin, not at the port.
-# The 26 stream inputs enter through the 20 um pin gap, and with their buffers in a heap at the gap's
-# mouth the global router found no room there for the wires both in and out of them.
+# The 26 stream inputs enter through the pin gap, and with their buffers in a heap at the gap's mouth
+# the global router found no room there for the wires both in and out of them.
 set partition_box [[$block findInst u_core] getBBox]
 foreach iterm [[$block findInst u_core] getITerms] {
   set net [$iterm getNet]
@@ -79,6 +79,10 @@ foreach iterm [[$block findInst u_core] getITerms] {
   }
   $buffer setLocation $x $y
 }
+
+# Buffer trees
+source flow/top/trees.tcl
+build_trees sg13g2_buf_4 8
 
 # Partition crossings
 source flow/top/crossings.tcl

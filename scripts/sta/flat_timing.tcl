@@ -19,7 +19,7 @@ if {$hold < 0} {
 
 # Paths across the partition's edge
 # Read data leaves each SRAM into its capture register on the top, and the capture registers feed the
-# partition. Addresses, write data and enables go back to the SRAMs, the enables through clamps.
+# partition. Addresses, write data and enables go back to the SRAMs through clamps.
 set memories [get_cells -hierarchical -filter "is_memory==1"]
 set edge_groups [list \
     "SRAM read data to capture registers" [list -from $memories] \

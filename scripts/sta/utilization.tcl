@@ -1,8 +1,9 @@
 # Utilization over both levels: the placed cells of the top and of the partition, with the SRAMs, over
-# the top's core area. The specification asks for 52%, and we accept 5 points either way.
+# the top's core area. The specification asks for 52%, and we accept one point either way, which is
+# what the cells that closure adds or removes move it by on a fixed outline.
 
 set target 52.0
-set tolerance 5.0
+set tolerance 1.0
 set report_file $::env(STA_REPORT)
 set failures {}
 
@@ -57,7 +58,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used [expr {$partition_cell_area + $partition_macro_area + $top_cell_area + $top_macro_area}]
 set utilization [expr {100.0 * $used / $core_area}]
 if {abs($utilization - $target) > $tolerance} {
-    lappend failures [format "utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $tolerance $target]
+    lappend failures [format "utilization %.2f%% is not within %.0f point of %.0f%%" $utilization $tolerance $target]
 }
 
 # Report
