@@ -34,13 +34,13 @@ set_input_delay {*}$outside -max 1.0 $read_data
 set_input_delay {*}$outside -min 0.1 $read_data
 
 # Address and write data pass an isolation clamp before the SRAM, whose setup is up to 0.5 ns at the
-# slow corner. The SRAM also holds them up to 0.34 ns past its clock at the fast corner, so with the
-# clamp's 0.1 ns the partition keeps them 0.2 ns past the edge and the top's channel needs no hold
-# buffers on them.
+# slow corner. The SRAM also holds them up to 0.34 ns past its clock at the fast corner, so the partition
+# keeps them 0.3 ns past the edge, as the specification's budget asks, and the top's channel needs no
+# hold buffers on them.
 set macro_data [get_ports {code_a_addr[*] code_b_addr[*] code_a_din[*] code_b_din[*]
     count_a_addr[*] count_b_addr[*] count_a_din[*] count_b_din[*]}]
 set_output_delay {*}$outside -max 1.5 $macro_data
-set_output_delay {*}$outside -min -0.2 $macro_data
+set_output_delay {*}$outside -min -0.3 $macro_data
 
 # Enables pass an isolation clamp before the SRAM, whose enable setup is up to 0.5 ns.
 set macro_enables [get_ports {code_a_men[*] code_a_wen[*] code_a_ren[*] code_b_men[*] code_b_wen[*] code_b_ren[*]
