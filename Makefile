@@ -109,6 +109,12 @@ $(CORE)/6_6_hold.odb: flow/core/hold.tcl $(CORE)/6_5_antenna.odb $(CORE)/6_5_ant
 $(CORE)/final.odb $(CORE)/final.def $(CORE)/final.v $(CORE)/final.spef &: flow/core/final.tcl $(CORE)/6_6_hold.odb $(CORE_COMMON) flow/common/report.tcl
 	$(call run,core final,$(OPENROAD) $<,$(CORE)/logs/final.log,$(CORE_TIME))
 
+# Every port reached by its net's wiring
+$(CORE)/reports/pins.txt: scripts/check_pins.py $(CORE)/final.def
+	@mkdir -p $(dir $@)
+	python3 $< $(CORE)/final.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@; cat $@
+
 $(CORE)/final.gds: flow/common/stream.py $(CORE)/final.def
 	$(call run,core gds,klayout -zz -r $< -rd design=cbe_core -rd def_file=$(CORE)/final.def -rd gds_file=$@ \
 	    -rd tech_lef=$(PLATFORM)/lef/sg13g2_tech.lef -rd lefs="$(PLATFORM)/lef/sg13g2_stdcell.lef" \
@@ -135,9 +141,9 @@ $(CORE)/cbe_core_%.lib: flow/core/abstract.tcl $(CORE_ABSTRACT_SOURCE) $(CORE_AB
 $(CORE)/reports/ci_checks_%.txt: flow/core/checks.tcl $(CORE)/4_1_global_place.odb constraints/cbe_core_%.sdc $(CORE_COMMON)
 	$(call run,core checks $*,env CORE_MODE=$* $(OPENROAD) $<,$(CORE)/logs/checks_$*.log,$(CORE_TIME))
 
-.PHONY: FORCE all core core-synth core-floorplan core-scan core-pdn core-global-place core-place core-cts core-global-route core-route core-eco core-last-fixes core-antenna core-hold core-final core-gds core-ir \
+.PHONY: FORCE all core core-synth core-floorplan core-scan core-pdn core-global-place core-place core-cts core-global-route core-route core-eco core-last-fixes core-antenna core-hold core-final core-pins core-gds core-ir \
     core-image core-abstract ci-flow clean
-core: core-gds core-ir core-image core-abstract
+core: core-pins core-gds core-ir core-image core-abstract
 core-synth: $(CORE)/synth.v
 core-floorplan: $(CORE)/2_floorplan.odb
 core-scan: $(CORE)/3_1_scan.odb
@@ -152,6 +158,7 @@ core-last-fixes: $(CORE)/6_4_last_fixes.odb
 core-antenna: $(CORE)/6_5_antenna.odb
 core-hold: $(CORE)/6_6_hold.odb
 core-final: $(CORE)/final.odb
+core-pins: $(CORE)/reports/pins.txt
 core-gds: $(CORE)/final.gds
 core-ir: $(CORE)/reports/ir_drop.txt
 core-image: $(CORE)/reports/4_place.png $(CORE)/reports/final.png

@@ -78,7 +78,7 @@ each row names the bench run or flow run that covers it.
      - high
      - Side and macro gaps of 10.08 um, a pin gap of 40.32 um and a core margin of 5.04 um. Trial synthesis
        set ``MAIN_SLOTS`` to 2, so a row of five macros is 3,465.44 um. The outline was derived again from
-       the areas measured at RTL freeze, 4,103.04 by 1,024.38 um for 52% over both levels; the first outline,
+       the areas measured at RTL freeze, 4,103.04 by 1,028.16 um for 52% over both levels; the first outline,
        3,960.00 by 990.36 um, reached 55.8%.
      - top place 2, with the floorplan check of row length, gaps and utilisation
    * - DR-9

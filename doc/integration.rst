@@ -11,7 +11,7 @@ These notes give what the chip needs from us and what we need from the chip.
 Where the figures come from
 ===========================
 
-The die is growing from 3,960.00 x 990.36 um to 4,103.04 x 1,024.38 um, which brings the utilisation back to its
+The die is growing from 3,960.00 x 990.36 um to 4,103.04 x 1,028.16 um, which brings the utilisation back to its
 target. The supply taps below are already computed for the new outline. Figures marked *last build* come from
 the last full build, on the old outline, and we refresh them when the new outline has been through the flow.
 They are the pin positions and the slack figures, both from ``make handoff`` run on that build's final
@@ -27,7 +27,7 @@ The block
    * - Item
      - Value
    * - outline
-     - 4,103.04 x 1,024.38 um (last build 3,960.00 x 990.36 um)
+     - 4,103.04 x 1,028.16 um (last build 3,960.00 x 990.36 um)
    * - routing layers of the block
      - Metal1 to TopMetal1
    * - layer left to the chip
@@ -63,7 +63,7 @@ distance east. The positions below are in block coordinates for the new outline 
      - x5 (um)
    * - VDD_AON
      - TopMetal1
-     - 512.19
+     - 514.08
      - 387.51
      - 1,208.12
      - 2,028.73
@@ -71,7 +71,7 @@ distance east. The positions below are in block coordinates for the new outline 
      - 3,669.95
    * - VSS
      - TopMetal1
-     - 512.19
+     - 514.08
      - 410.30
      - 1,230.91
      - 2,051.52
@@ -79,7 +79,7 @@ distance east. The positions below are in block coordinates for the new outline 
      - 3,692.74
    * - VDD_SW
      - TopMetal1
-     - 512.19
+     - 514.08
      - 433.09
      - 1,253.70
      - 2,074.31

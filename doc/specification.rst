@@ -936,9 +936,12 @@ Deriving the die
 
 We size the die from the areas measured at RTL freeze, 728,430 um² of partition cells, 129,168 um² of top cells
 and 1,291,438 um² of SRAMs, 2,149,036 um² in all. At 52% utilisation that needs a core of 4.133 mm². A die of
-8,548 sites by 271 rows, 4,103.04 by 1,024.38 um (ratio 4.005, 4.203 mm²), gives a core of 4.130 mm² once the
-flow snaps the core edges to the grid, from (5.28, 7.56) to (4,097.76, 1,016.82) um. Over the freeze areas that
-is 52.0%, and the clamps and buffer trees that closure adds move it by a few tenths of a point.
+8,548 sites by 272 rows, 4,103.04 by 1,028.16 um (ratio 3.991, 4.219 mm²), gives a core of 4.146 mm² once the
+flow snaps the core edges to the grid, from (5.28, 7.56) to (4,097.76, 1,020.60) um. Over the freeze areas that
+is 51.8%, and the clamps and buffer trees that closure adds move it by a few tenths of a point. The 271 rows
+that 52% asks for put the north macros' pin edge exactly on a line of the global router's 7.2 um grid, and
+the gcell row below it overflowed by 873 units, so the die takes one row more and gives it to the north
+channel.
 
 Along the length
 ----------------
@@ -1004,8 +1007,8 @@ Across the height
      - 495.18
      - 131
    * - north channel
-     - 68.04
-     - 18
+     - 71.82
+     - 19
    * - rounding to the row grid
      - 0.18
      -
@@ -1016,12 +1019,12 @@ Across the height
      - 5.04
      -
 
-The band between the macro rows is 631.62 um. Each channel runs along a row's pin edge and holds top-level rows
+The band between the macro rows is 635.40 um. Each channel runs along a row's pin edge and holds top-level rows
 for the capture registers, BIST comparators, isolation clamps and repeaters. Per row these are 272 capture
 flops, 272 comparator bits and 321 clamps. The half of each channel along the macros holds every macro's own
 capture registers, clock gate and clamps beside its pins, and the half beside the partition takes the BIST
-comparators and the buffer trees. The channels grew by 15.12 um each on this outline, which gives the buffer
-trees and the 612 new clamps their rows.
+comparators and the buffer trees. The channels grew by 15.12 um (south) and 18.90 um (north) on this
+outline, which gives the buffer trees and the 612 new clamps their rows.
 
 Partition and east block
 ------------------------
@@ -1030,9 +1033,10 @@ Partition and east block
 y = 264.60 um. Its slices line up under their macro columns and the control column under the count macros. Its
 pins are placed opposite the macro pins or capture registers they connect to.
 
-The east block holds the ring, the settings crossing, the power controller and the BIST. It starts 10.08 um
-east of the partition at x = 3,774.72 um and runs to the core edge at 4,097.76 um, 323.04 um wide, in the same
-band. The ring, power handshake and test pins are on the east edge. The rows of the macro strips hold no cells,
+The east block holds the ring, the settings crossing, the power controller and the BIST. It starts 30.24 um
+east of the partition at x = 3,794.88 um and runs to the core edge at 4,097.76 um, 302.88 um wide, in the same
+band. The gap between them holds no cells. It is the only way north and south at the east end of the band,
+and filled with cells it left global routing 2 units of overflow. The ring, power handshake and test pins are on the east edge. The rows of the macro strips hold no cells,
 so the 627.52 um at the east end of each macro row stays empty.
 
 Clock trees
@@ -1061,7 +1065,7 @@ Utilisation counts macros and standard cells of both levels over the core.
 
 ``U = (A_macros + A_cells_top + A_cells_partition) / A_core``
 
-The core is 4,092.48 by 1,009.26 um, 4,130,376 um², and the ten macros take 1,291,438 um² of it (31.3%).
+The core is 4,092.48 by 1,013.04 um, 4,145,846 um², and the ten macros take 1,291,438 um² of it (31.2%).
 ``make utilization`` reads both final databases and passes within one point of 52%. It failed as it should on
 the earlier 3,960.00 by 990.36 um outline, at 55.80%.
 
@@ -1086,7 +1090,7 @@ analysis is fed at those points only, at each level in its own coordinates.
      - x of the feed points (um)
    * - top
      - 4,103.04
-     - 512.19
+     - 514.08
      - VSS 410.30, 1,230.91, 2,051.52, 2,872.13, 3,692.74, with VDD_AON 22.79 um west and VDD_SW 22.79 um east
    * - partition
      - 4,103.04, the top's

@@ -84,6 +84,12 @@ $(TOP)/final.gds: flow/common/stream.py $(TOP)/final.def $(TOP_MACRO_LEFS) $(TOP
 	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd empty_cells="$(TOP_EMPTY_CELLS)" \
 	    -rd allow_empty='RM_IHPSG13_1P_BITKIT_.*' -rd gds_file=$@,$(TOP)/logs/gds.log,$(TOP_TIME))
 
+# Every port reached by its net's wiring
+$(TOP)/reports/pins.txt: scripts/check_pins.py $(TOP)/final.def
+	@mkdir -p $(dir $@)
+	python3 $< $(TOP)/final.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@; cat $@
+
 # Picture of the routed top, from the final DEF
 $(TOP)/reports/final.png: flow/top/layout_image.py $(TOP)/final.def $(TOP_MACRO_LEFS)
 	$(call run,top image,klayout -zz -r $< -rd def=$(TOP)/final.def \
@@ -91,8 +97,8 @@ $(TOP)/reports/final.png: flow/top/layout_image.py $(TOP)/final.def $(TOP_MACRO_
 	    -rd image=$@,$(TOP)/logs/image.log,$(TOP_TIME))
 
 .PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-global-route top-route top-eco \
-    top-gds top-image
-top: top-gds top-image
+    top-gds top-image top-pins
+top: top-pins top-gds top-image
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
@@ -104,6 +110,7 @@ top-route: $(TOP)/route.odb
 top-eco: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-image: $(TOP)/reports/final.png
+top-pins: $(TOP)/reports/pins.txt
 
 clean::
 	rm -rf $(TOP)

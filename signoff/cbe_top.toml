@@ -162,6 +162,6 @@ reason = "Four-phase BIST acknowledge from clk. The level holds until the ring s
 workload = "test=workload"
 from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
-sources.VDD_AON = [["TopMetal1", 387.51, 512.19], ["TopMetal1", 1208.12, 512.19], ["TopMetal1", 2028.73, 512.19], ["TopMetal1", 2849.34, 512.19], ["TopMetal1", 3669.95, 512.19]]
-sources.VSS = [["TopMetal1", 410.30, 512.19], ["TopMetal1", 1230.91, 512.19], ["TopMetal1", 2051.52, 512.19], ["TopMetal1", 2872.13, 512.19], ["TopMetal1", 3692.74, 512.19]]
-sources.VDD_SW = [["TopMetal1", 433.09, 512.19], ["TopMetal1", 1253.70, 512.19], ["TopMetal1", 2074.31, 512.19], ["TopMetal1", 2894.92, 512.19], ["TopMetal1", 3715.53, 512.19]]
+sources.VDD_AON = [["TopMetal1", 387.51, 514.08], ["TopMetal1", 1208.12, 514.08], ["TopMetal1", 2028.73, 514.08], ["TopMetal1", 2849.34, 514.08], ["TopMetal1", 3669.95, 514.08]]
+sources.VSS = [["TopMetal1", 410.30, 514.08], ["TopMetal1", 1230.91, 514.08], ["TopMetal1", 2051.52, 514.08], ["TopMetal1", 2872.13, 514.08], ["TopMetal1", 3692.74, 514.08]]
+sources.VDD_SW = [["TopMetal1", 433.09, 514.08], ["TopMetal1", 1253.70, 514.08], ["TopMetal1", 2074.31, 514.08], ["TopMetal1", 2894.92, 514.08], ["TopMetal1", 3715.53, 514.08]]

@@ -92,17 +92,8 @@ foreach {- names} [regexp -all -inline {srcs:([^\n]*)} [read $file]] {
 close $file
 puts "eco: [llength $marked] nets in the router's violations"
 
-# Port nets without the tree's rule
-# The clk port net keeps the clock tree's double-spacing rule from the tree stage. Rerouted by this round
-# after its buffers moved, it once ended short of its pin with no marker, which only LVS found (clk in two
-# pieces). Port nets take the default rule before any of them is rerouted.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        puts "eco: [$net getName] takes the default rule"
-    }
-}
+source flow/core/keep_tree.tcl
+keep_clock_nets
 
 # Repair round
 # New and resized cells take freed fill sites. The nets they touch lose their wires and are routed
@@ -130,20 +121,9 @@ if {$timing || [llength $marked] > 0 || [llength $upsized] > 0} {
         repair_timing -setup -repair_tns 100 -max_passes 5
         repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
     }
-    # The tree's cells keep their places, so legalising never moves a clock net's pins.
-    set tree_cells {}
-    foreach inst [$block getInsts] {
-        set output [lsearch -inline -all [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }] *]
-        if {[llength $output] == 1 && [lindex $output 0] ne "NULL" && [[lindex $output 0] getSigType] eq "CLOCK"
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend tree_cells $inst
-        }
-    }
+    set locked [lock_tree_cells]
     detailed_placement
-    foreach inst $tree_cells {
-        $inst setPlacementStatus PLACED
-    }
+    unlock_cells $locked
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -30,6 +30,8 @@ if {$worst >= 0.05} {
 }
 
 remove_fillers
+source flow/core/keep_tree.tcl
+keep_clock_nets
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
 
@@ -47,6 +49,7 @@ foreach inst $locked {
 }
 global_route -end_incremental
 detailed_route -output_drc $reports/hold_drc.rpt -droute_end_iter 64 -verbose 1
+reroute_open_ports $reports hold
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 

@@ -59,6 +59,8 @@ puts "last fixes: round $round, $antennas antenna nets, [electrical_misses] driv
 # 1.3 mm away grew from 0.23 to 0.33 pF in such a reroute, so the next round judges this one's result.
 remove_fillers
 set before [cell_snapshot]
+source flow/core/keep_tree.tcl
+keep_clock_nets
 global_route -start_incremental
 set_wire_rc -signal -resistance 2.07259e-03 -capacitance 2.8e-04
 
@@ -85,9 +87,12 @@ if {[cell_snapshot] eq $before} {
     exit
 }
 
+set locked [lock_tree_cells]
 detailed_placement
+unlock_cells $locked
 global_route -end_incremental
 detailed_route -output_drc $reports/last_fixes_drc_$round.rpt -droute_end_iter 64 -verbose 1
+reroute_open_ports $reports last_fixes_$round
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set antennas [check_antennas -report_file $reports/antenna_after.rpt]

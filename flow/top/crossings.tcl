@@ -128,3 +128,21 @@ proc cross_partition {kind cell prefix} {
   }
   puts "Partition crossings: $crossings [string tolower $kind] nets cross through a buffer pair"
 }
+
+# Antenna repair on kept nets
+# The crossing nets are kept from repair, and odb refuses a diode on a kept net (ODB-0373), which
+# FastRoute's antenna pass met on one crossing. Their keep is lifted while diodes go in.
+proc repair_antennas_with_crossings {args} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
+  set result [repair_antennas {*}$args]
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+  return $result
+}

@@ -4,6 +4,7 @@ source flow/top/setup.tcl
 read_db $build/global_route.odb
 source flow/top/rc.tcl
 source flow/top/timing_report.tcl
+source flow/top/crossings.tcl
 source flow/top/views.tcl
 set ::clock_tree_built 1
 read_sdc constraints/cbe_top_func.sdc
@@ -15,28 +16,26 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# FastRoute once left no wire on TopMetal1 over the partition and every net between the channels
-# overflowed, so these stages took CUGR. With the strip-wide nets built as trees along each channel and
-# the crossings at planned columns, FastRoute now routes the top without overflow, where CUGR left 873
-# units under the north macros' pin edges, so we are back on FastRoute. Metal4 and TopMetal1 keep their
-# whole capacity for the nets out of the partition's pin edges.
+# CUGR leaves Metal2 all but unused, so Metal4 and TopMetal1 carry every net out of the partition's
+# pin edges. They keep their whole capacity. FastRoute routes this top with no overflow but puts no wire
+# on TopMetal1 over the partition, so its routes send the clock crossings round the east end (hold read
+# -2.7 ns on them), and detailed routing follows CUGR's guides instead.
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
-tee -variable routing {global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose}
-set summary [string range $routing [string first "Final congestion report" $routing] end]
-set overflow [expr {[regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $summary -> total] ? $total : -1}]
-if {$overflow < 0} {
-  error "no congestion summary in the global router's report"
+tee -variable routing {global_route -use_cugr -verbose}
+if {![regexp {Total wire overflow:\s+(\d+)} $routing -> overflow]} {
+  error "no overflow figure in the global router's report"
 }
+regexp {Bottleneck:\s+\((\d+), (\d+), (\d+)\)} $routing -> bottleneck_layer bottleneck_x bottleneck_y
 
 # Overflow
 # Detailed routing starts only from a global route without overflow. The stream pins once sat on every
 # Metal2 track of a 20 um gap and left 8 units there, which the detailed router absorbed. They now sit
 # on every third track of a 40 um gap.
 if {$overflow > 0} {
-  error "global routing left $overflow wire overflow, see $reports/route_congestion.rpt, so detailed routing does not start"
+  error "global routing left $overflow wire overflow, worst at gcell ($bottleneck_x, $bottleneck_y), so detailed routing does not start"
 }
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_with_crossings sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Fill
@@ -56,7 +55,7 @@ detailed_route {*}$route_options
 # A diode needs room, so fill comes out around each repair and goes back in before the next route.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  repair_antennas_with_crossings sg13g2_antennanp -iterations 5 -ratio_margin 30
   detailed_placement
   filler_placement $fill_cells
   global_connect

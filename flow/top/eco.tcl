@@ -4,6 +4,7 @@ source flow/top/setup.tcl
 read_db $build/route.odb
 source flow/top/rc.tcl
 source flow/top/timing_report.tcl
+source flow/top/crossings.tcl
 source flow/top/views.tcl
 set ::clock_tree_built 1
 read_sdc constraints/cbe_top_func.sdc
@@ -117,7 +118,7 @@ if {$misses} {
 # Antennas
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  repair_antennas_with_crossings sg13g2_antennanp -iterations 5 -ratio_margin 30
   detailed_placement
   filler_placement $fill_cells
   global_connect

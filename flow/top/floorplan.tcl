@@ -99,6 +99,13 @@ foreach row_y [list $south_row_y $north_row_y] {
   create_blockage -region [list [expr {[$core xMin] / double($dbu)}] $y0 [expr {[$core xMax] / double($dbu)}] $y1]
 }
 
+# East corridor
+# North-south nets at the east end of the band can only pass between the partition and the east block.
+# Filled with cells, that gap left global routing 2 units of overflow on Metal4, so the placers get a
+# blockage over it.
+create_blockage -region [list [expr {$partition_x + $partition_width}] $partition_y $east_block_x \
+  [expr {$partition_y + $partition_height}]]
+
 # Capture guides
 # Each macro's capture registers, their clock gate and its enable register, and the clamps on the macro's
 # enables, address and data belong in the half of the channel along that macro's pin edge, so the

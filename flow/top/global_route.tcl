@@ -4,6 +4,7 @@ source flow/top/setup.tcl
 read_db $build/cts.odb
 source flow/top/rc.tcl
 source flow/top/timing_report.tcl
+source flow/top/crossings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/cbe_top_func.sdc
 set_dont_use [get_lib_cells $dont_use]
@@ -73,18 +74,15 @@ detailed_placement
 check_placement -verbose
 
 # Global route
-# FastRoute, as detailed routing takes it (see flow/top/detail_route.tcl on why CUGR is no longer used).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment TopMetal1 0.0
-tee -variable routing [list global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose]
-set summary [string range $routing [string first "Final congestion report" $routing] end]
-set overflow [expr {[regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $summary -> total] ? $total : "unread"}]
+# FastRoute puts no wire on TopMetal1 over the partition, whose abstract blocks Metal1 to Metal5, so
+# nets between the north and south channels detour round the east end. The CUGR router takes TopMetal1
+# there.
+tee -variable routing [list global_route -use_cugr -allow_congestion -congestion_report_file $reports/congestion.rpt \
+  -verbose]
+regexp {Total wire overflow:\s+(\d+)} $routing -> overflow
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_with_crossings sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/global_route_antennas.txt
@@ -132,18 +130,17 @@ foreach command {
 }
 
 # Setup before detailed routing
-# A setup miss of more than 0.3 ns at the slow corner on the global routes stops the flow here, because
-# its cause lies in placement or in the tree and not in the wires. After repair the changed nets have no
-# routes, so placement estimates judge the repaired netlist, with a bar of 0.5 ns. Those estimates take
-# one RC for every layer and read the BIST compare loop, from the east block along the strip and back,
-# about 1 ns slower than its TopMetal1 routes. Overflow is judged where detailed routing starts.
+# A setup miss of more than 0.3 ns at the slow corner after repair stops the flow here, because its cause
+# lies in placement or in the tree and not in the wires. After repair the changed nets have no routes, so
+# placement estimates judge the repaired netlist. The worst slack on the routes before repair is
+# reported beside it. Overflow is judged where detailed routing starts.
 set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow] max]]
 set channel [open $timing a]
 puts $channel "\nWire overflow of the first global route, before repair: $overflow"
 puts $channel [format "Worst setup at %s: %.3f ns on global routes before repair, %.3f ns on estimates after" $slow $routed_worst $worst]
 close $channel
-if {$routed_worst < -0.3 || $worst < -0.5} {
+if {$worst < -0.3} {
   write_db $build/global_route_failed.odb
-  error "setup slack $routed_worst ns (routes) and $worst ns (estimates) at $slow after global routing, see $timing"
+  error "setup slack $worst ns at $slow after global routing and repair, see $timing"
 }
 write_db $build/global_route.odb

@@ -10,67 +10,63 @@ every port and register is in [doc/interface.rst](doc/interface.rst).
 
 ![Top level after routing](runs/top_route.png)
 
-The picture shows the routed top level: group A macros along the north edge, group B along the south
+The picture shows the top's development route on the new outline (`build/top_dev`, around the partition
+views of this pass's first routed build): group A macros along the north edge, group B along the south
 edge, the partition in the central band and the east block at the right. The routed partition alone is
 in [runs/core_route.png](runs/core_route.png).
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is: its whole sign-off run passes every
-check. Both levels run from RTL through scan, clock trees, routing, ECO and GDS by make, and `signoff`
-has run whole on both. The top still misses three items, listed with their causes in `signoff/pending`
-and under Open items. The RTL is frozen. The figures below come from commit `23aac9f`, the partition's
-sign-off run 7 and the top's routing pass recorded in [runs/top_route_2.rst](runs/top_route_2.rst).
+The design is **not signed off**. This pass reopened both levels for two RTL changes after freeze, each
+with its reason from a report or review: a fixed latency from a cell's acceptance to its mask byte, and
+clamps on the macros' address and write data while VDD_SW is off. It also moved both levels to the
+outline that 52% utilization gives. The RTL, bench, flows and our own benches are done for that, and the
+top has been routed on it once, but neither level has yet had a whole sign-off run on this pass's final
+databases. The partition's last run (run 8) failed on one open net, the clk port, which a repair round
+left short of its pin, and the fix is in the flow but not yet shown in a run. The figures below name
+the run that made them, and `runs/closure_3.rst` gives each run's cause and fix.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 115 MHz (8.695 ns), every corner with OCV | met, +0.059 ns setup (slow), +0.040 ns hold (fast), sign-off extraction | partition sign-off run 7 |
-| Core clock, top level | same | met at the top, +0.544 ns setup (slow) and +0.057 ns hold (fast) after the ECO; sign-off's slack check passes in every mode; flat over both levels +0.121 ns setup and +0.027 ns hold | top route 2, `make top` |
-| Throughput, plain frame | one cell per cycle (1024 cycles a frame) | 1024 cycles | bench run `workload` |
-| Latency, cell in to mask byte out | at most 12 cycles | 11 on plain frames, 12 on dense sweep frames; up to 15 on sweep frames with input gaps (open) | bench figure `mask_latency_cycles` |
+| Core clock, partition | 115 MHz (8.695 ns), every corner with OCV | +0.167 ns setup (slow), +0.037 ns hold (fast) in sign-off's slack check, which passed all 42 items | partition sign-off run 8 |
+| Core clock, top level | same | +0.960 ns setup (slow), +0.050 ns hold (fast) after the ECO, on the flow's extraction | top development route on the new outline, `build/top_dev` |
+| Throughput, plain frame | one cell per cycle (1,024 cycles a frame) | 1,024 cycles, now a bench check | bench run `workload` |
+| Latency, cell in to mask byte out | at most 12 cycles | 11 from acceptance on every byte the output did not hold back (12 on one partial byte cut by a BIST request) | bench figure `mask_latency_cycles`, all runs |
 | Read to write-back | at most 9 cycles | 9 cycles, fixed by the pipeline | pipeline table in the specification |
-| Size | about 32,000 cells | 48,713 partition cells from synthesis (38,686 without buffers) and about 2,500 top logic cells, at MAIN_SLOTS 2 (open) | partition sign-off run 7, `make top-synth` |
-| Utilization over both levels | 52% | 55.80% after routing (partition 728,430 um2, top cells 129,168 um2, SRAMs 1,291,438 um2 over a core of 3,851,652 um2), within the five points that our check allows but above the target (open) | `make utilization` |
-| Outline | 4:1 | 3960.00 x 990.36 um | floorplan |
-| Static IR drop, each rail | 0.8% per level at workload power | partition 0.735% on its worst rail at 55.8 mW; top VDD_AON 0.37%, VDD_SW 0.47%, VSS 0.55% | `signoff` ir |
-| Power-down proof | four-state simulation on the final netlist | passes on the final netlists: every top output known through power-down, BIST and power-up with the partition's outputs forced unknown | `make sim-power` |
+| Size | about 32,000 cells | 47,993 partition cells from synthesis (38,224 without buffers) and about 3,200 top cells with the 665 clamps, at MAIN_SLOTS 2 (open) | `make core-synth top-synth` |
+| Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (3.991, 4.219 mm2), 51.8% over the areas at freeze | floorplan, specification |
+| Static IR drop, each rail | 0.8% per level at workload power | partition 0.54% (VDD_SW) and 0.44% (VSS) in the flow's estimate at the chip's taps; sign-off's ir passed | partition sign-off run 8 |
+| Power-down proof | four-state simulation on the final netlists | FAIL on the last full build's netlists, which lack the new clamps: `A_ADDR` and `A_DIN` unknown while off. Every other judgement passed and all 716 mask bytes matched the model, 256 of them after resume | `make sim-power` |
+| Memory BIST | BIST on the final netlist | PASS on all ten macros, status read over the ring | `make sim-bist` |
 
 ### Sign-off runs
 
 | Level | Verdict | What failed | Run |
 |---|---|---|---|
-| cbe_core | **SIGNOFF PASS**, 27 checks passed | nothing | `signoff run signoff/cbe_core.toml --record`, run 7 |
-| cbe_top | SIGNOFF FAIL at the run, 28 checks passed (drc, lvs and levels among them); its four failing items are now pending, and a rerun of clocks and electrical reads OPEN | electrical: two repair buffers drive 39 loads each against a fanout limit of 8; clocks: one port register 0.739 ns from the port registers' mean against 0.5 ns, and one clock pin at 172.44 ps against 150 ps. Every row is in `signoff/pending`; slack, lvs, rtl, mutants, ir and the rest pass | `signoff run signoff/cbe_top.toml --record`, run 2 |
+| cbe_core | SIGNOFF FAIL, 22 checks passed | routing, parasitics and lvs on the open clk port; sdc on the address and data ports' minimum output delay (-0.2 ns against at most -0.3, since restored); mutants 13 of 20 control (19 of 20 after the bench's new checks); record (latency 11 and power 54.6 mW moved from run 7) | `signoff run signoff/cbe_core.toml`, run 8 |
+| cbe_top | not run on this pass | the top's last whole run (run 2) is on the old outline; its four items stay in `signoff/pending` until a run on the new outline judges them | `signoff run signoff/cbe_top.toml`, run 2 |
 
-The partition's earlier runs of this pass (4 to 6) and what each decided are in
-[runs/core_route_2.rst](runs/core_route_2.rst).
+Partition run 7 on the frozen RTL passed every check; its record is [runs/signoff_2.rst](runs/signoff_2.rst).
 
 ### Our own checks
 
 | Check | Result | Run |
 |---|---|---|
-| Flat timing, both netlists and SPEFs, 3 modes x 3 corners | PASS: worst setup +0.121 ns (func and mbist, slow), worst hold +0.027 ns (fast); 27 open outputs of the tree's dummy loads accepted, no driver without parasitics | `make flat-timing` |
-| Scan flush, 11 chains of the final netlists | PASS: 5,679 registers, longest chain 585 | `make sim-scan` |
-| Four-state reset, final netlists | PASS: 95 control signals known from the third cycle after `rst_n` falls | `make sim-reset` |
-| Power cycle with the partition's outputs unknown | PASS | `make sim-power` |
-| Utilization over both levels | PASS: 55.80% of the top's core, within 5 points of 52% | `make utilization` |
-| Clock arrivals and skew, each level and flat | partition PASS at every corner; top FAIL at slow, flat FAIL at slow and typical: `u_mbist.check_captured_reg` arrives 0.766 ns (top, slow) and 0.722 ns (flat, slow) from the mean against 0.5 ns; ring_clk within 0.02 ns | `make clock-report` |
-| Floorplan and scan targets (CI) | PASS on the partition's placement | `scripts/check_floorplan.tcl` |
+| Ports reached by their nets, final DEF of each level | FAIL on this pass: the clk port of the partition (run 8's DEF) and of the top's development route; PASS on the last full build of both | `scripts/check_pins.py`, run by `make core` and `make top` |
+| Utilization over both levels | FAIL, as it must, at 55.80% on the old outline's final databases; one point either way of 52% | `make utilization` |
+| Power cycle, mid-frame, with the masks after resume | see the table above; both planted faults (a removed clamp, a macro write while off) fail | `make sim-power`, `sim-power-broken`, `sim-power-write-broken` |
+| Memory BIST | PASS; a forced `A_DOUT` bit fails naming its macro (one of group A, one of group B, one count macro) | `make sim-bist`, `sim-bist-broken` |
+| Hand-off SDC against the originals | PASS, every port and corner of five mode files equal; a changed delay fails | `make handoff`, `handoff-sdc-broken` |
+| Scan flush | PASS on the last full build: 11 chains, 5,679 registers, longest 585 | `make sim-scan` |
+| Flat timing, clock report, four-state reset | last PASS on commit `23aac9f` (flat +0.121 / +0.027 ns); not run on this pass's databases | `make flat-timing clock-report sim-reset` |
 
-The own checks ran on the final databases of commit `23aac9f`. Flat timing now tells apart the clock
-tree's dummy loads, whose outputs have no net and so no wire to annotate, from drivers that really lack
-parasitics, and fails on the latter. Its two new bad-input cases, `make flat-annotation-core-broken` and
-`flat-annotation-top-broken`, each leave one net out of a level's SPEF, and both failed as they should,
-naming the driver of the missing net.
+### RTL changes after freeze
 
-### RTL freeze
-
-The RTL is frozen. After freeze an RTL change needs a reason from a report, a review or a failing test.
-This pass changed no RTL, only synthesis (a keep on the write-enable registers). At MAIN_SLOTS 2 the
-measured areas are 728,430 um2 of partition cells, 129,168 um2 of top cells and 1,291,438 um2 of SRAMs.
-At 52% utilization that asks for a core of 4.133 mm2, which a 4:1 die of about 4,103 x 1,026 um gives
-with our core margins. The macro rows (3,435 um wide) fit that outline. The current die, 3960.00 x 990.36
-um, reaches 55.8%.
+The freeze stands with two reasoned changes. The bench's latency measure, from a byte's completing
+handshake to its transfer, found 15 cycles on sweep frames with input gaps, against 12, so the input and
+issue units now settle each cell's read slot before accepting it. Review found that the macros' address
+and write data floated while VDD_SW was off, so 612 clamps now hold them. Both are in the specification
+and the design review.
 
 ## Running it
 
@@ -86,7 +82,7 @@ the layout pictures without a display.
 | `make signoff` | both levels to GDS, then `signoff` on each level and our own checks, one line a check |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make flat-timing clock-report utilization` | flat timing over both netlists, clock arrivals, utilization over both levels |
-| `make sim-scan sim-reset sim-power` | the scan flush, four-state reset and power-cycle simulations of the final netlists |
+| `make sim-scan sim-reset sim-power sim-bist` | the scan flush, four-state reset, power-cycle and memory BIST simulations of the final netlists |
 | `python3 -m unittest model.test_model` | the reference model's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `signoff run signoff/cbe_top.toml --only design,bench` | the bench on the RTL |
@@ -110,32 +106,32 @@ the layout pictures without a display.
 
 ## Open items
 
-These are known and not yet closed. The sign-off misses of the top stand in `signoff/pending` with their
-causes.
-
-- The top's whole sign-off run (run 2) fails on electrical and clocks as in the table above. All three
-  have a planned fix in the top's flow: split the two 39-load nets by location in the ECO, trace port
-  registers through logic when the clock-tree stage aligns them, and put a clock buffer beside the one
-  register whose leaf net is 560 um long. Our clock report also finds `u_mbist.check_captured_reg`
-  clocked 0.77 ns early at the slow corner, which sign-off's port-register check does not cover.
-- Utilization is 55.8% against 52%. The freeze figures above give the outline that 52% needs.
-- The design is about 50% above the requirements' 32,000 cells at the smallest accepted MAIN_SLOTS (48,713
-  partition cells from synthesis, 38,686 without buffers). Each slot slice costs about 7,000 cells, most of
-  it the colour test's multiplier and the per-slice codeword pipeline.
-- The global router leaves 8 units of overflow at the partition's north stream pins, on a 0.48 um
-  pitch. The flow lets that start detailed routing, which ends clean.
-- On a sweep frame with input gaps a cell can wait behind a sweep op for its match slot, which the bench
-  measured at up to 15 cycles from the beat to its mask byte. Plain frames and dense sweep frames keep within
-  12.
-- The bench's runs take 46 to 60 s together in Verilator, over the 40 s that keeps mutant and gate-level
-  runs short. Almost all of it is the matcher's bit-level column trees.
-- Macro address and data inputs are not clamped while VDD_SW is off, only their enables. Whether floating
-  inputs draw current in the SRAM is unchecked.
-- Mutants: the partition's draw catches 29 of 30 and the top's 27 of 30 (the bar is 26), control 20 of 20.
-  The top's three survivors are unobservable at the ports by reasoning: a clamp on one read enable, the
-  capture clock gate's test enable, and a second `settings_load` pulse in `cbe_issue`.
+- Neither level has a whole sign-off run on this pass's final databases. The partition's clk port was
+  left open by a repair round (run 8); the rounds now keep the tree still and reroute any port that
+  `scripts/check_pins.py` finds open. The top's development route on the new outline ended with its own
+  clk port open after the ECO, which the same check found; the top's ECO has no such reroute yet.
+- The top's run-2 items (two 39-load branches of `bist_data`, `u_pwr_ctrl.state[4]` 0.739 ns from the port
+  registers' mean, one clock pin at 172 ps) have flow fixes (buffer trees by location, port registers
+  through logic, leaf lengths bounded at 150 um) that no sign-off run has judged yet. They stay pending.
+- `make sim-power` fails on the last full build's netlists, which predate the address and data clamps.
+  It must pass once the netlists hold them.
+- The design is about 50% above the requirements' 32,000 cells at the smallest accepted MAIN_SLOTS
+  (47,993 partition cells from synthesis, 38,224 without buffers). Each slot slice costs about 7,000
+  cells, most of it the colour test's multiplier and the per-slice codeword pipeline.
+- The bench's runs take about 40 to 49 s together in Verilator on a loaded machine, at or over the 40 s
+  that keeps mutant and gate-level runs short. Almost all of it is the matcher's bit-level column trees.
+- Mutants: the partition catches 29 of 30 and 19 of 20 control, the top 27 of 30 and 20 of 20. Survivors,
+  each unobservable at the ports within the bench's rules: the partition's `spare_held` hold arm, which the
+  queue design never enters, and an idle read of a count macro (`count_ren[1]` stuck at 1) whose data
+  nothing uses; the top's capture clock gate test enable, which only test mode shows and `make sim-scan`
+  exercises; a second `settings_load` pulse that copies the same settings; and `wait_first[1]` stuck at 0
+  in `ready_first`, for which no port check was found.
+- BIST weakness: the BIST's compare strobe and the macros' `A_BIST_MEN` share one buffer tree net. Stuck
+  at 0, it stops the March on eight macros and still reports a pass; only `sim-bist`'s count of operations
+  at the macro pins catches it.
+- The hand-off SPEF of the partition at the slow corner, extracted as the top's views are, reads -0.245 ns
+  functional setup against sign-off's +0.059 ns on run 7, so its extraction and sign-off's disagree.
 - Icarus does not compile the matcher RTL (function ports with unpacked dimensions), so our four-state
   simulations run on netlists only.
 - Our own flat timing, clock report, scan and power-cycle simulations run from make but not in CI, since
-  they need both routed levels. Each was seen to fail on a planted fault (`make flat-timing-broken`, `clock-report-broken`, `utilization-broken`, `sim-scan-broken`, `sim-reset-broken`,
-  `sim-power-broken`, and the two annotation cases above).
+  they need both routed levels. Each was seen to fail on a planted fault.
