@@ -135,7 +135,17 @@ top development, tree           -0.372          +0.125        n/a
 top development, detail route   +0.981          -0.176        0
 top development, ECO            +0.960          +0.050        n/a
 partition run 8 (sign-off)      +0.167          +0.037        0
+partition run 9 (sign-off)      +0.150          +0.033        0
 ==============================  ==============  ============  ================
 
 Not run on this pass: a whole sign-off run of the top, flat timing, the clock report, the four-state reset
 and scan flush on this pass's netlists, and ``make sim-power`` on netlists that hold the new clamps.
+
+Partition sign-off run 9, on the build with the tree kept still, passed every check of the design
+(slack, electrical, clocks, mutants 29 of 30 and 19 of 20, coverage, gatesim, rtl, ir, drc, lvs) and failed
+only because the three checks named in the pending list found nothing left to fail::
+
+   fail pending/opens: nothing fails under the pending row cbe_core:routing:opens: remove the row
+
+Those rows are gone, and run 10 reruns routing, lvs and parasitics without them. Setup +0.150 ns is no
+worse than run 7's +0.059 ns.

@@ -22,20 +22,21 @@ with its reason from a report or review: a fixed latency from a cell's acceptanc
 clamps on the macros' address and write data while VDD_SW is off. It also moved both levels to the
 outline that 52% utilization gives. The RTL, bench, flows and our own benches are done for that, and the
 top has been routed on it once, but neither level has yet had a whole sign-off run on this pass's final
-databases. The partition's last run (run 8) failed on one open net, the clk port, which a repair round
-left short of its pin, and the fix is in the flow but not yet shown in a run. The figures below name
-the run that made them, and `runs/closure_3.rst` gives each run's cause and fix.
+databases of the top. The partition's run 8 failed on one open net, the clk port, which a repair round
+left short of its pin. With the fix, its run 9 passed every check of the design and failed only on the
+pending rows that named that open, which were then removed (run 10 reruns routing, lvs and parasitics).
+The figures below name the run that made them, and `runs/closure_3.rst` gives each run's cause and fix.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 115 MHz (8.695 ns), every corner with OCV | +0.167 ns setup (slow), +0.037 ns hold (fast) in sign-off's slack check, which passed all 42 items | partition sign-off run 8 |
+| Core clock, partition | 115 MHz (8.695 ns), every corner with OCV | +0.150 ns setup (slow), +0.033 ns hold (fast) in sign-off's slack check, which passed all 42 items | partition sign-off run 9 |
 | Core clock, top level | same | +0.960 ns setup (slow), +0.050 ns hold (fast) after the ECO, on the flow's extraction | top development route on the new outline, `build/top_dev` |
 | Throughput, plain frame | one cell per cycle (1,024 cycles a frame) | 1,024 cycles, now a bench check | bench run `workload` |
 | Latency, cell in to mask byte out | at most 12 cycles | 11 from acceptance on every byte the output did not hold back (12 on one partial byte cut by a BIST request) | bench figure `mask_latency_cycles`, all runs |
 | Read to write-back | at most 9 cycles | 9 cycles, fixed by the pipeline | pipeline table in the specification |
 | Size | about 32,000 cells | 47,993 partition cells from synthesis (38,224 without buffers) and about 3,200 top cells with the 665 clamps, at MAIN_SLOTS 2 (open) | `make core-synth top-synth` |
 | Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (3.991, 4.219 mm2), 51.8% over the areas at freeze | floorplan, specification |
-| Static IR drop, each rail | 0.8% per level at workload power | partition 0.54% (VDD_SW) and 0.44% (VSS) in the flow's estimate at the chip's taps; sign-off's ir passed | partition sign-off run 8 |
+| Static IR drop, each rail | 0.8% per level at workload power | partition within 0.8% at 54.7 mW fed at the chip's taps (sign-off's ir passed; the flow's estimate reads 0.54% on VDD_SW); top not yet judged on the new outline | partition sign-off run 9 |
 | Power-down proof | four-state simulation on the final netlists | FAIL on the last full build's netlists, which lack the new clamps: `A_ADDR` and `A_DIN` unknown while off. Every other judgement passed and all 716 mask bytes matched the model, 256 of them after resume | `make sim-power` |
 | Memory BIST | BIST on the final netlist | PASS on all ten macros, status read over the ring | `make sim-bist` |
 
@@ -43,7 +44,8 @@ the run that made them, and `runs/closure_3.rst` gives each run's cause and fix.
 
 | Level | Verdict | What failed | Run |
 |---|---|---|---|
-| cbe_core | SIGNOFF FAIL, 22 checks passed | routing, parasitics and lvs on the open clk port; sdc on the address and data ports' minimum output delay (-0.2 ns against at most -0.3, since restored); mutants 13 of 20 control (19 of 20 after the bench's new checks); record (latency 11 and power 54.6 mW moved from run 7) | `signoff run signoff/cbe_core.toml`, run 8 |
+| cbe_core | SIGNOFF FAIL, 24 checks passed | only the three pending rows for the clk open, which nothing failed under any more (lvs, routing and parasitics clean); mutants 29 of 30 and 19 of 20, sdc, slack, drc and the rest pass | `signoff run signoff/cbe_core.toml --record`, run 9 |
+| cbe_core | SIGNOFF FAIL, 22 checks passed | routing, parasitics and lvs on the open clk port; sdc on the address and data ports' minimum output delay (-0.2 ns against at most -0.3, since restored); mutants 13 of 20 control before the bench's new checks | run 8 |
 | cbe_top | not run on this pass | the top's last whole run (run 2) is on the old outline; its four items stay in `signoff/pending` until a run on the new outline judges them | `signoff run signoff/cbe_top.toml`, run 2 |
 
 Partition run 7 on the frozen RTL passed every check; its record is [runs/signoff_2.rst](runs/signoff_2.rst).
@@ -52,7 +54,7 @@ Partition run 7 on the frozen RTL passed every check; its record is [runs/signof
 
 | Check | Result | Run |
 |---|---|---|
-| Ports reached by their nets, final DEF of each level | FAIL on this pass: the clk port of the partition (run 8's DEF) and of the top's development route; PASS on the last full build of both | `scripts/check_pins.py`, run by `make core` and `make top` |
+| Ports reached by their nets, final DEF of each level | partition PASS (1,284 ports) after a reroute in the first last-fix round; FAIL, as it should, on run 8's DEF and on the top's development route (clk) | `scripts/check_pins.py`, run by `make core` and `make top` |
 | Utilization over both levels | FAIL, as it must, at 55.80% on the old outline's final databases; one point either way of 52% | `make utilization` |
 | Power cycle, mid-frame, with the masks after resume | see the table above; both planted faults (a removed clamp, a macro write while off) fail | `make sim-power`, `sim-power-broken`, `sim-power-write-broken` |
 | Memory BIST | PASS; a forced `A_DOUT` bit fails naming its macro (one of group A, one of group B, one count macro) | `make sim-bist`, `sim-bist-broken` |
@@ -106,9 +108,10 @@ the layout pictures without a display.
 
 ## Open items
 
-- Neither level has a whole sign-off run on this pass's final databases. The partition's clk port was
-  left open by a repair round (run 8); the rounds now keep the tree still and reroute any port that
-  `scripts/check_pins.py` finds open. The top's development route on the new outline ended with its own
+- The top has no whole sign-off run on this pass's final databases, and the partition's run 9 failed
+  only on its stale pending rows. The partition's clk port was left open by a repair round (run 8); the
+  rounds now keep the tree still and reroute any port that `scripts/check_pins.py` finds open, and run 9
+  shows it closed. The top's development route on the new outline ended with its own
   clk port open after the ECO, which the same check found; the top's ECO has no such reroute yet.
 - The top's run-2 items (two 39-load branches of `bist_data`, `u_pwr_ctrl.state[4]` 0.739 ns from the port
   registers' mean, one clock pin at 172 ps) have flow fixes (buffer trees by location, port registers
