@@ -147,5 +147,6 @@ only because the three checks named in the pending list found nothing left to fa
 
    fail pending/opens: nothing fails under the pending row cbe_core:routing:opens: remove the row
 
-Those rows are gone, and run 10 reruns routing, lvs and parasitics without them. Setup +0.150 ns is no
+Those rows are gone, and run 10 of routing, lvs and parasitics without them passed all three
+(SIGNOFF PARTIAL, 3 passed). A whole run on this build that reads SIGNOFF PASS is still to be made. Setup +0.150 ns is no
 worse than run 7's +0.059 ns.

@@ -42,6 +42,7 @@ top 2 ECO              ECO          +0.544      0.000       +0.057     n/a      
 top sign-off 2         sign-off     slack PASS  n/a         slack PASS n/a       n/a     129,168         signoff_2.rst (electrical, clocks)
 core 3 run 8            sign-off     +0.167      n/a         +0.037     0         0       716,900         closure_3.rst (clk port open, sdc, mutants)
 core 3 run 9            sign-off     +0.150      n/a         +0.033     0         0       720,300         closure_3.rst (stale pending rows only)
+core 3 run 10           sign-off     n/a         n/a         n/a        n/a       n/a     720,300         closure_3.rst (routing, lvs, parasitics PASS)
 top 3 dev tree          clock tree   -0.372      -0.874      +0.125     n/a       n/a     n/a             closure_3.rst (estimates)
 top 3 dev global        global rte   +0.036      0.000       +0.169     0         n/a     n/a             closure_3.rst (873, then 2, then 0)
 top 3 dev detail        detail rte   +0.981      0.000       -0.176     0         n/a     n/a             closure_3.rst

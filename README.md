@@ -24,7 +24,8 @@ outline that 52% utilization gives. The RTL, bench, flows and our own benches ar
 top has been routed on it once, but neither level has yet had a whole sign-off run on this pass's final
 databases of the top. The partition's run 8 failed on one open net, the clk port, which a repair round
 left short of its pin. With the fix, its run 9 passed every check of the design and failed only on the
-pending rows that named that open, which were then removed (run 10 reruns routing, lvs and parasitics).
+pending rows that named that open. With those rows removed, run 10 of routing, lvs and parasitics passed.
+A single whole run that reads SIGNOFF PASS on this build has not been made yet.
 The figures below name the run that made them, and `runs/closure_3.rst` gives each run's cause and fix.
 
 | Target | Requirement | Measured | Run |
@@ -44,6 +45,7 @@ The figures below name the run that made them, and `runs/closure_3.rst` gives ea
 
 | Level | Verdict | What failed | Run |
 |---|---|---|---|
+| cbe_core | SIGNOFF PARTIAL, routing, lvs and parasitics pass (3 of 3) | nothing | `signoff run signoff/cbe_core.toml --only routing,lvs,parasitics`, run 10 |
 | cbe_core | SIGNOFF FAIL, 24 checks passed | only the three pending rows for the clk open, which nothing failed under any more (lvs, routing and parasitics clean); mutants 29 of 30 and 19 of 20, sdc, slack, drc and the rest pass | `signoff run signoff/cbe_core.toml --record`, run 9 |
 | cbe_core | SIGNOFF FAIL, 22 checks passed | routing, parasitics and lvs on the open clk port; sdc on the address and data ports' minimum output delay (-0.2 ns against at most -0.3, since restored); mutants 13 of 20 control before the bench's new checks | run 8 |
 | cbe_top | not run on this pass | the top's last whole run (run 2) is on the old outline; its four items stay in `signoff/pending` until a run on the new outline judges them | `signoff run signoff/cbe_top.toml`, run 2 |
