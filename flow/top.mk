@@ -61,7 +61,7 @@ $(TOP)/route.odb $(TOP_ROUTE_SPEF) &: flow/top/detail_route.tcl flow/top/views.t
 
 # The ECO's output is the final layout.
 TOP_FINAL_SPEF := $(foreach corner,$(TOP_CORNERS),$(TOP)/final_$(corner).spef)
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP_FINAL_SPEF) &: flow/top/eco.tcl flow/top/views.tcl \
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP_FINAL_SPEF) &: flow/top/eco.tcl flow/top/views.tcl flow/core/keep_tree.tcl scripts/check_pins.py \
     $(TOP)/route.odb $(TOP_ROUTE_SPEF) $(TOP_TIMING) $(TOP_COMMON)
 	$(call run,top eco,$(TOP_ENV) $(ROUTE_OPENROAD) $<,$(TOP)/logs/eco.log,$(TOP_TIME))
 

@@ -6,6 +6,7 @@ source flow/top/rc.tcl
 source flow/top/timing_report.tcl
 source flow/top/crossings.tcl
 source flow/top/views.tcl
+source flow/core/keep_tree.tcl
 set ::clock_tree_built 1
 read_sdc constraints/cbe_top_func.sdc
 set_dont_use [get_lib_cells $dont_use]
@@ -13,6 +14,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 read_views_spef route
 
 set block [ord::get_db_block]
+set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set timing $reports/eco_timing.txt
 file delete $timing
@@ -110,8 +112,6 @@ if {$misses} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  set route_options [list \
-    -output_drc $reports/eco_drc.rpt -verbose 1]
   detailed_route {*}$route_options
 }
 
@@ -125,6 +125,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/final_antennas.txt
+
+# Open ports
+# The development route on this outline left the clk port's net short of its pin after the ECO, which
+# only the port check found. Such a net is routed again, and the check runs once more on the result.
+if {[reroute_open_ports $reports eco] > 0 && [reroute_open_ports $reports eco_again] > 0} {
+  error "ports still open after a second reroute"
+}
 global_connect
 write_views final
 
