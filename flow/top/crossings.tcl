@@ -67,7 +67,7 @@ proc cross_partition {kind cell prefix} {
   set row_height 3.78
 
   foreach net [$block getNets] {
-    if {[$net getSigType] ne $kind} continue
+    if {[$net getSigType] ne $kind || [$net isDoNotTouch]} continue
     set driver [$net getFirstOutput]
     set port [$net get1stBTerm]
     if {$kind eq "SIGNAL" && $port ne "NULL"} continue

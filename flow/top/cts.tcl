@@ -324,9 +324,21 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+cross_partition SIGNAL sg13g2_buf_8 crossing
 detailed_placement
 check_placement -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Port nets on the default rule
+# The tree gives its nets double spacing, but the north edge's pins stand 0.48 um apart. With the rule
+# the router left six spacing faults between the clk pin and its neighbours after 64 passes, and on an
+# earlier route it ended the net short of the pin. Nets on a port take the default rule.
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] > 0 && [$net getNonDefaultRule] ne "NULL"} {
+    puts "Default rule on port net [$net getName]"
+    $net setNonDefaultRule NULL
+  }
+}
 write_db $build/cts.odb
 
 # Timing

@@ -112,6 +112,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
+cross_partition SIGNAL sg13g2_buf_8 crossing
 detailed_placement
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_connect

@@ -104,6 +104,12 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
+# Crossings after repair
+# Repair strings repeaters along a tree's long root net from the east block, and one of them in the
+# south channel came to drive a north macro's A_BIST_ADDR[0] as well. The global router sent that net
+# round the east end (1.3 pF, -5.4 ns on its routes). Nets that repair made are given crossings too.
+cross_partition SIGNAL sg13g2_buf_8 crossing
+
 # Detailed placement
 detailed_placement
 optimize_mirroring
