@@ -1053,10 +1053,13 @@ built to this plan, which ``flow/top/cts.tcl`` carries out.
 * Leaves drive at most 8 sinks, and no register lies more than 150 um from its leaf buffer, which keeps clock
   slew at the typical corner under 150 ps.
 * Tree nets that run from one channel to the other cross the partition at planned TopMetal1 columns through a
-  pair of buffers.
+  pair of buffers. Signal nets do the same, including those that repair makes after placement.
 * Every register on a port path, found by timing paths through any logic, is clocked within 0.25 ns of the
-  latest of them, and every other register on ``clk`` within 0.4 ns of the mean of all ``clk`` registers and SRAM
-  clock pins, with delay cells at its clock pin where the tree is early.
+  latest of them, but no later than 0.15 ns after the mean of all ``clk`` registers and SRAM clock pins. Every
+  other register and every SRAM clock pin on ``clk`` is clocked within 0.4 ns of that mean, with delay cells at
+  its clock pin where the tree is early. An SRAM thus leads its capture registers by as much as the mean
+  allows.
+* Nets on a port keep the default routing rule, since the north pins stand 0.48 um apart.
 
 Utilisation
 -----------

@@ -6,8 +6,9 @@
 # gate of its own capture registers, a gated subtree ahead of them. Leaves drive at most 8 sinks and reach
 # no register more than 150 um from their buffer. Nets that run between the channels cross the partition
 # at planned TopMetal1 columns. Every register on a port path, through logic or not, is brought within
-# 0.25 ns of the latest of them, and every other register on clk within 0.4 ns of the mean of all clk
-# registers and SRAM clock pins, with delay cells at its clock pin.
+# 0.25 ns of the latest of them but no later than 0.15 ns after the mean of all clk registers and SRAM
+# clock pins, and every other register and SRAM clock pin on clk within 0.4 ns of that mean, with delay
+# cells at its clock pin.
 
 source flow/top/setup.tcl
 read_db $build/place.odb
@@ -235,19 +236,9 @@ proc delay_clock {register target} {
   }
 }
 
-set registers [lmap register [port_registers] { expr {[slow_clock_arrival $register] eq "" ? [continue] : $register} }]
-set latest [tcl::mathfunc::max {*}[lmap register $registers { slow_clock_arrival $register }]]
-foreach register $registers {
-  delay_clock $register [expr {$latest - 0.25}]
-  puts [format "Port register %s: clock at %.3f ns, latest %.3f ns" $register [slow_clock_arrival $register] $latest]
-}
-
-# Early registers
-# Every register and SRAM clock pin on clk stays within 0.5 ns of the mean at each corner, which our
-# clock report checks. Registers that the tree clocks more than 0.4 ns ahead of the mean at the slow
-# corner, most of the east block beside the root, get a delay cell between their leaf buffer and them,
-# one for the early registers of each leaf, in up to four rounds, until they are within 0.25 ns of it.
-# The partition's clock pin is not counted, since the tree clocks it early by its own insertion delay.
+# Sinks on clk and their mean
+# Registers and SRAM clock pins count alike. The partition's clock pin is not counted, since the tree
+# clocks it early by its own insertion delay.
 proc clk_arrival {pin} {
   global slow
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -255,31 +246,55 @@ proc clk_arrival {pin} {
   return [sta::time_sta_ui [dict get [dict get $arrival clk] $slow]]
 }
 
-set sinks {}
+set sink_pins {}
 foreach pin [all_registers -clock_pins] {
   set register [register_of $pin]
   if {$register ne "" && "clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
-    lappend sinks $register
+    lappend sink_pins $register/CLK
   }
 }
-::clock_arrival::measure clk
-set arrivals [lmap register $sinks { clk_arrival [get_pins $register/CLK] }]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $codeword_master $count_master]} continue
   foreach pin {A_CLK A_BIST_CLK} {
-    lappend arrivals [clk_arrival [get_pins [$inst getName]/$pin]]
+    lappend sink_pins [$inst getName]/$pin
   }
 }
+::clock_arrival::measure clk
+set arrivals [lmap pin $sink_pins { clk_arrival [get_pins $pin] }]
 set arrivals [lsearch -all -inline -not -exact $arrivals ""]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Port registers
+# They are aligned to the latest of them, but no later than 0.15 ns after the mean of all sinks. On the
+# first route of this outline the latest port register was estimated 0.65 ns after the mean and routed
+# 0.6 ns earlier than that, so the others, delayed to it, ended up to 0.62 ns late against our clock
+# report's 0.5 ns. With the bound at 0.25 ns, a delayed register routed 0.12 ns later than its estimate
+# and ended 0.504 ns after the mean of both levels.
+set registers [lmap register [port_registers] { expr {[slow_clock_arrival $register] eq "" ? [continue] : $register} }]
+set latest [tcl::mathfunc::max {*}[lmap register $registers { slow_clock_arrival $register }]]
+set port_target [expr {min($latest - 0.25, $mean + 0.15)}]
+foreach register $registers {
+  delay_clock $register $port_target
+  puts [format "Port register %s: clock at %.3f ns, latest %.3f ns, target %.3f ns" $register \
+    [slow_clock_arrival $register] $latest $port_target]
+}
+
+# Early sinks
+# Every register and SRAM clock pin on clk stays within 0.5 ns of the mean at each corner, which our
+# clock report checks. Sinks that the tree clocks more than 0.4 ns ahead of the mean at the slow corner
+# get a delay cell, one for the early sinks of each net, in up to four rounds, until they are within
+# 0.25 ns of it. Most are in the east block beside the root. The SRAMs, which the plan clocks a gate and
+# a gated subtree ahead of their capture registers, came out up to 0.82 ns early on the first route of
+# this outline, so their clock pins are delayed in the same way, with their capture gate left in place.
 set dbu [$block getDbUnitsPerMicron]
 for {set round 0} {$round < 4} {incr round} {
   ::clock_arrival::measure clk
   set early {}
-  foreach register $sinks {
-    set arrival [clk_arrival [get_pins $register/CLK]]
+  foreach pin $sink_pins {
+    set arrival [clk_arrival [get_pins $pin]]
     if {$arrival ne "" && $arrival < $mean - ($round == 0 ? 0.4 : 0.25)} {
-      dict lappend early [[[[$block findInst $register] findITerm CLK] getNet] getName] [list $register $arrival]
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      dict lappend early [$net getName] [list $pin $arrival]
     }
   }
   if {$early eq {}} break
@@ -290,24 +305,24 @@ for {set round 0} {$round < 4} {incr round} {
     set x 0
     set y 0
     foreach member $members {
-      lassign [[$block findInst [lindex $member 0]] getLocation] register_x register_y
-      incr x $register_x
-      incr y $register_y
+      lassign [[sta::sta_to_db_pin [get_pins [lindex $member 0]]] getAvgXY] - pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
     }
     set x [expr {$x / [llength $members] / double($dbu)}]
     set y [expr {$y / [llength $members] / double($dbu)}]
-    insert_buffer -buffer_cell $cell -load_pins [lmap member $members { get_pins [lindex $member 0]/CLK }] \
+    insert_buffer -buffer_cell $cell -load_pins [lmap member $members { get_pins [lindex $member 0] }] \
       -location [list $x $y] -buffer_name clkdelay_$delay_index -net_name clknet_delay_$delay_index
     incr delay_index
   }
   estimate_parasitics -placement
-  puts [format "Early registers, round %d: %d leaves delayed, mean %.3f ns" $round [dict size $early] $mean]
+  puts [format "Early sinks, round %d: %d nets delayed, mean %.3f ns" $round [dict size $early] $mean]
 }
 ::clock_arrival::measure clk
-foreach register $sinks {
-  set arrival [clk_arrival [get_pins $register/CLK]]
+foreach pin $sink_pins {
+  set arrival [clk_arrival [get_pins $pin]]
   if {$arrival ne "" && abs($arrival - $mean) > 0.4} {
-    puts [format "Register %s: clock at %.3f ns, mean %.3f ns" $register $arrival $mean]
+    puts [format "Sink %s: clock at %.3f ns, mean %.3f ns" $pin $arrival $mean]
   }
 }
 detailed_placement

@@ -45,8 +45,10 @@ proc tree_buffer {net group cell name} {
   set south_edge [expr {round(($south_row_y + $macro_height + 2.0) * $dbu)}]
   set y [expr {min(max($y, $south_edge), $north_edge)}]
 
+  # The output net's name differs from the buffer's. With one name for both, SPEF readers took the
+  # net's nodes (name:index) for pins of the buffer and left 535 tree nets partly annotated.
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach load $group {
     set iterm [lindex $load 0]
     $iterm disconnect
