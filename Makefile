@@ -224,6 +224,7 @@ $(HANDOFF_CORE_SPEF) &: flow/handoff/core_parasitics.tcl flow/top/views.tcl $(HA
 $(HANDOFF_BLOCK)/cbe_top.gds: flow/handoff/gds_check.py $(HANDOFF_TOP)/final.gds
 	$(call run,handoff top gds check,klayout -b -r $< -rd gds=$(HANDOFF_TOP)/final.gds,$(HANDOFF_LOGS)/gds_check.log,$(HANDOFF_TIME))
 	@cat $(HANDOFF_LOGS)/gds_check.log
+	@mkdir -p $(dir $@)
 	cp $(HANDOFF_TOP)/final.gds $@
 
 # Pin order of the top

@@ -11,11 +11,10 @@ These notes give what the chip needs from us and what we need from the chip.
 Where the figures come from
 ===========================
 
-The die is growing from 3,960.00 x 990.36 um to 4,103.04 x 1,028.16 um, which brings the utilisation back to its
-target. The supply taps below are already computed for the new outline. Figures marked *last build* come from
-the last full build, on the old outline, and we refresh them when the new outline has been through the flow.
-They are the pin positions and the slack figures, both from ``make handoff`` run on that build's final
-databases, and the scan chain lengths from ``make sim-scan`` on its final netlists.
+Every figure here comes from the signed-off build on the 4,103.04 x 1,028.16 um outline, which partition
+sign-off run 11 and top sign-off run 5 passed. The pin positions and the slack figures come from ``make
+handoff`` on that build's final databases, and the scan chain lengths from ``make sim-scan`` on its final
+netlists.
 
 The block
 =========
@@ -27,7 +26,7 @@ The block
    * - Item
      - Value
    * - outline
-     - 4,103.04 x 1,028.16 um (last build 3,960.00 x 990.36 um)
+     - 4,103.04 x 1,028.16 um
    * - routing layers of the block
      - Metal1 to TopMetal1
    * - layer left to the chip
@@ -221,9 +220,7 @@ the macro addresses and write data, so no partition output floats while VDD_SW i
      - 3
      - 0
 
-Note that the last build and its UPF still leave the 612 address and data bits unclamped, because every macro
-ignores them while its enables are held low. The clamps on them come with the next build, and the hand-off UPF
-follows. Outputs driven from the top, such as ``pd_ack`` and ``ring_sdo``, need no clamp. In test mode the
+Outputs driven from the top, such as ``pd_ack`` and ``ring_sdo``, need no clamp. In test mode the
 isolation is off, so the partition's chains shift.
 
 Pins
@@ -237,26 +234,25 @@ Pins
      - Pins
      - Count
      - Layer
-     - Where, last build
+     - Where
    * - north
      - ``clk``, ``rst_n``, ``s_axis_cell_*``
      - 29
      - Metal2
-     - x = 1,844.64 to 1,860.96 um
+     - x = 1,841.76 to 1,881.12 um
    * - south
      - ``m_axis_mask_*``
      - 12
      - Metal2
-     - x = 1,853.76 to 1,860.96 um
+     - x = 1,869.12 to 1,881.12 um
    * - east
      - ``ring_*``, ``pd_req``, ``pd_ack``, ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
      - 33
      - Metal3
-     - y = 249.90 to 711.06 um
+     - y = 265.02 to 729.54 um
 
 The north and south pins lie in the gap between the count macro and slot 2 of each macro row, so the scaler and
-the encoder should place their ends of these streams near that gap. The gap widens from 20.16 to 40.32 um with
-the new outline, so the pins will move. The hand-off's ``pin_order.csv`` gives every port with its direction,
+the encoder should place their ends of these streams near that gap, which is 40.32 um wide. The hand-off's ``pin_order.csv`` gives every port with its direction,
 edge, layer and the centre of its pin, and the LEF gives the shapes.
 
 Clocks and port budgets
@@ -328,8 +324,8 @@ Scan chains
 ===========
 
 Every chain keeps to one clock and one power domain, and every chain shifts at 25 MHz with ``test_mode`` and
-``scan_en`` high. The lengths below are from ``make sim-scan`` on the last build's final netlists, which flushed
-all 11 chains and found 5,679 registers.
+``scan_en`` high. The lengths below are from ``make sim-scan`` on the final netlists, which flushed all 11
+chains and found 5,684 registers.
 
 .. list-table::
    :header-rows: 1
@@ -338,15 +334,15 @@ all 11 chains and found 5,679 registers.
    * - ``scan_in``, ``scan_out`` bit
      - Domain
      - Clock
-     - Registers, last build
-   * - 0, 2, 5
-     - switched
-     - ``clk``
-     - 584 each
-   * - 1, 3, 4, 6, 7
+     - Registers
+   * - 0, 1, 2, 4, 5, 6
      - switched
      - ``clk``
      - 585 each
+   * - 3, 7
+     - switched
+     - ``clk``
+     - 586 each
    * - 8
      - always-on
      - ``clk``
@@ -360,7 +356,7 @@ all 11 chains and found 5,679 registers.
      - ``ring_clk``
      - 141
 
-The longest chain has 585 registers. The partition's chain outputs are clamped to 0 unless ``test_mode`` is high.
+The longest chain has 586 registers. The partition's chain outputs are clamped to 0 unless ``test_mode`` is high.
 
 Keep-outs
 =========
@@ -430,37 +426,44 @@ slack at every corner and the slack through every port must equal the original's
      - Worst setup, slow (ns)
      - Worst hold, fast (ns)
      - Ports compared
-     - Result, last build
+     - Result
    * - top
      - func
-     - 0.5436
-     - 0.0598
+     - 0.3819
+     - 0.0434
      - 74
      - same as the original
    * - top
      - shift
-     - 2.8113
-     - 0.0598
+     - 5.5017
+     - 0.0434
      - 74
      - same as the original
    * - top
      - mbist
-     - 0.5436
-     - 0.0598
+     - 0.3819
+     - 0.0434
      - 74
      - same as the original
    * - partition
      - func
-     - \-0.2449
-     - 0.0363
+     - \-0.1465
+     - 0.0250
      - 1,284
      - same as the original
    * - partition
      - shift
-     - 20.1211
-     - 0.0135
+     - 20.2195
+     - 0.0352
      - 1,284
      - same as the original
+
+The partition's functional setup reads -0.1465 ns here and +0.169 ns in sign-off, on the same parasitics. The
+difference is the cell Liberty. These checks read the kit's ``sg13g2_stdcell`` views (revision 0.1.4), as our
+flow does, while sign-off reads the copy in the flow platform (revision 0.1.3). With the platform's copy this
+check gives +0.1687 ns, sign-off's figure to the picosecond, so the hand-off SPEF agrees with sign-off's
+extraction. A chip team timing the block with the kit's newer views should expect the partition about 0.3 ns
+slower at the slow corner than sign-off saw.
 
 ``make handoff-sdc-broken`` raises the top's ``pd_ack`` output delay in the functional copy by 0.1 ns, which
 leaves the worst slack alone, and must fail this check.
@@ -468,12 +471,14 @@ leaves the worst slack alone, and must fail this check.
 Open items
 ==========
 
-The partition's own flow extracts one nominal SPEF for every corner, and its Liberty and our flat timing were
-made from it. With its capacitance scaled by 1.12 at the slow corner, as in the hand-off SPEF and the top's own
-views, the partition's worst functional setup slack is -0.2449 ns in ``make handoff``, against +0.059 ns in its
-sign-off run 7. The top's Liberty holds the partition's timing from the nominal SPEF, so a chip-level run on
-the slow SPEF will see a miss that the Liberty does not show. Until we settle which extraction sign-off's figure
-rests on, the partition's slow-corner SPEF in the hand-off is not agreed.
+The partition's flow times with the kit's cell views (revision 0.1.4) on a nominal SPEF that keeps the flow's
+low via resistance, and its Liberty for the top was written from that. Sign-off extracts with the LEF's via
+resistance, scales the capacitance by 1.12 at the slow corner, and times with the flow platform's cell views
+(revision 0.1.3). The hand-off SPEF is extracted as sign-off's is. With the kit's views on the hand-off SPEF
+the partition's worst functional setup at the slow corner is -0.1465 ns, where sign-off reads +0.169 ns, so a
+chip-level run with the kit's current views would see a miss of about 0.15 ns inside the partition that neither
+sign-off nor the top's Liberty of the partition shows. Closing the partition on sign-off's extraction with the
+kit's current views is still open.
 
 The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
 the SDC of each mode.

@@ -1043,7 +1043,7 @@ Clock trees
 -----------
 
 The partition's tree runs along its length from ``clk`` at the pin gap, and its Liberty views give the top its
-insertion delay as the clock tree path (1.38 to 1.80 ns at the slow corner on the last build). The top's tree is
+insertion delay as the clock tree path (1.40 to 1.83 ns at the slow corner on the signed-off build). The top's tree is
 built to this plan, which ``flow/top/cts.tcl`` carries out.
 
 * The partition's clock pin is a sink of the top's tree, clocked early by the partition's insertion delay, so the

@@ -96,3 +96,41 @@ top alone, but over both levels at the slow corner it read 0.504 ns, 4 ps over::
 
 That register was delayed to 3.074 ns by the estimate and routed 0.12 ns later. The bound is now 0.15 ns
 after the mean.
+
+Top sign-off run 5
+------------------
+
+Run 5 is the tree of commit ``1b68c69``, with the port registers bounded at 0.15 ns after the mean. It read
+SIGNOFF PASS with 31 checks passed, the goals among them (latency 11 cycles, die 4.2186 mm², aspect
+3.991)::
+
+   figures: ... cell_area_um2=1.4208e+05 ... power_mw=125.54 period_ns=8.695 setup_slack_ns=0.46027 hold_slack_ns=0.044071 ...
+   SIGNOFF PASS cbe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Our own checks on the same build all passed. Flat timing over both netlists gives +0.331 ns setup at the
+slow corner and +0.009 ns hold, the latter on a partition register into ``A_DIN[34]`` of ``u_code_b[3]``
+against the SRAM's hold at the slow corner, so it passes with little to spare. The clock report's worst sink
+is 0.455 ns from the mean on the top and 0.422 ns over both levels. The scan flush, the four-state reset,
+the power cycle and BIST passed, and the planted faults of the power cycle and BIST failed as they must
+(``scripts/sim/README.rst``).
+
+======================================  ==============  ==============  ================================
+Top run                                 setup (ns)      hold (ns)       sign-off
+======================================  ==============  ==============  ================================
+3, ECO                                  +0.899          +0.054          FAIL (names, port skew, rows)
+4, ECO                                  +0.381          +0.044          FAIL (stale port-skew rows only)
+5, ECO                                  +0.382          +0.043          PASS, +0.460 / +0.044
+======================================  ==============  ==============  ================================
+
+Setup is at the slow corner and hold at the fast one, from the flow's extraction after the ECO, and in the
+last column from sign-off's own.
+
+Cell Liberty revisions
+----------------------
+
+The hand-off's partition SPEF read -0.245 ns of setup on the last pass where sign-off read +0.059 ns, and
+-0.1465 ns on this build where sign-off reads +0.169 ns. Timing the same SPEF alone with the flow platform's
+cell views, which sign-off reads, gives +0.1687 ns, and with the kit's views, which our flow and hand-off read,
+-0.1458 ns. Sign-off's own SPEF gives the same two figures. So the extractions agree, and the difference is
+the cell Liberty, revision 0.1.3 in the flow platform against 0.1.4 in the kit. It stays open in the
+integration notes.

@@ -47,6 +47,19 @@ top 3 dev tree          clock tree   -0.372      -0.874      +0.125     n/a     
 top 3 dev global        global rte   +0.036      0.000       +0.169     0         n/a     n/a             closure_3.rst (873, then 2, then 0)
 top 3 dev detail        detail rte   +0.981      0.000       -0.176     0         n/a     n/a             closure_3.rst
 top 3 dev ECO           ECO          +0.960      0.000       +0.050     n/a       n/a     n/a             closure_3.rst (clk port open)
+core 4 run 11           sign-off     +0.169      n/a         +0.029     0         0       720,540         closure_4.rst (PASS, empty build)
+top 4 first global      global rte   -5.429      n/a         n/a        0         n/a     n/a             closure_4.rst (routes before repair)
+top 4 first detail      detail rte   n/a         n/a         n/a        0         6       n/a             closure_4.rst (clk pin spacing, stopped)
+top 4 run 3 global      global rte   +0.830      0.000       -0.073     0         n/a     n/a             closure_4.rst (routes before repair)
+top 4 run 3 detail      detail rte   +0.898      0.000       -0.149     0         0       n/a             closure_4.rst
+top 4 run 3 ECO         ECO          +0.899      0.000       +0.054     n/a       0       140,060         closure_4.rst
+top sign-off 3          sign-off     +0.932      n/a         +0.082     n/a       0       140,060         closure_4.rst (names, port skew, rows)
+top 4 run 4 ECO         ECO          +0.381      0.000       +0.044     n/a       0       142,050         closure_4.rst
+top sign-off 4          sign-off     +0.461      n/a         +0.046     n/a       0       142,050         closure_4.rst (stale rows only)
+top 4 run 5 global      global rte   +0.901      0.000       -0.070     0         n/a     n/a             closure_4.rst
+top 4 run 5 detail      detail rte   +0.351      0.000       -0.147     0         0       n/a             closure_4.rst
+top 4 run 5 ECO         ECO          +0.382      0.000       +0.043     n/a       0       142,080         closure_4.rst
+top sign-off 5          sign-off     +0.460      n/a         +0.044     n/a       0       142,080         closure_4.rst (PASS)
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 
 Core place 3 is the partition with every slice's op pipeline kept apart, after the fixes of the two records
