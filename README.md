@@ -129,9 +129,9 @@ the layout pictures without a display.
   nothing uses; the top's capture clock gate test enable, which only test mode shows and `make sim-scan`
   exercises; a second `settings_load` pulse that copies the same settings (`!settings_loaded` stuck at 1);
   and `wait_first[1]` stuck at 0 in `ready_first`, for which no port check was found.
-- BIST weakness: the BIST's compare strobe and the macros' `A_BIST_MEN` share one buffer tree net. Stuck
-  at 0, it stops the March on eight macros and still reports a pass; only `sim-bist`'s count of operations
-  at the macro pins catches it. That fault was last run on the previous build's netlists.
+- BIST weakness: the BIST's compare strobe and the macros' `A_BIST_MEN` share one buffer tree. A branch
+  stuck at 0 stops the March on its macros (two for `tree_bist_men_1_out` on the final netlist) and the
+  status still reads a pass. Only `sim-bist`'s count of operations at the macro pins catches it.
 - Icarus does not compile the matcher RTL (function ports with unpacked dimensions), so our four-state
   simulations run on netlists only.
 - Our own flat timing, clock report, scan and power-cycle simulations run from make but not in CI, since
