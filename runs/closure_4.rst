@@ -134,3 +134,22 @@ cell views, which sign-off reads, gives +0.1687 ns, and with the kit's views, wh
 -0.1458 ns. Sign-off's own SPEF gives the same two figures. So the extractions agree, and the difference is
 the cell Liberty, revision 0.1.3 in the flow platform against 0.1.4 in the kit. It stays open in the
 integration notes.
+
+Release run
+-----------
+
+``make signoff`` ran on a clean checkout of ``1b68c69`` with an empty build folder, from RTL through both
+levels' layouts, sign-off of each level with the lock compared, and our own checks. It took 1 hour 55
+minutes, and all eight checks passed (``runs/excerpts/release_1.txt``)::
+
+   PASS signoff-core (484 s): SIGNOFF PASS cbe_core: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   PASS signoff-top (791 s): SIGNOFF PASS cbe_top: 31 passed; not applicable: frozen, rebuilt, faults
+   8 of 8 checks passed
+
+Its figures equal runs 11 and 5. The partition's final DEF is byte for byte the one of run 11, and the
+top's differs from run 5's only in the order of its region groups' members, with the same timing after the
+ECO, so the flow repeats with the thread counts pinned.
+
+Not checked on this pass: the partition against the kit's current cell views with sign-off's extraction
+(integration notes, Open items), and the planted faults of flat timing, the clock report and the four-state
+reset, which failed as they should on earlier builds and were not run again.

@@ -16,12 +16,11 @@ partition in the central band and the east block at the right. The routed partit
 
 ## Status
 
-Both levels pass sign-off on the 4,103.04 x 1,028.16 um outline. Partition sign-off run 11 and top sign-off
-run 5 each read SIGNOFF PASS, with the lock compared and nothing pending, and our own checks pass on the
-same build. The figures below come from that build, whose design and flow files are those of commit
-`1b68c69`. Its partition was built from an empty build folder, and its top from the same folder's
-floorplan onwards. The release run, `make signoff` from a clean checkout of `1b68c69`, is recorded under
-Release below. `runs/closure_4.rst` gives each run of this pass with its cause and fix.
+The design is **signed off** as release 1.0. Both levels pass sign-off on the 4,103.04 x 1,028.16 um
+outline, with the lock compared and nothing pending, and our own checks pass. The figures below come from
+partition sign-off run 11 and top sign-off run 5, whose design and flow files are those of commit `1b68c69`,
+and the release run, `make signoff` from a clean checkout of `1b68c69`, gave the same figures (Release
+below). `runs/closure_4.rst` gives each run of this pass with its cause and fix.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -31,7 +30,7 @@ Release below. `runs/closure_4.rst` gives each run of this pass with its cause a
 | Throughput, plain frame | one cell per cycle (1,024 cycles a frame) | 1,024 cycles | bench, every run |
 | Latency, cell in to mask byte out | at most 12 cycles | 11 from acceptance on every byte the output did not hold back, 12 at most over all runs | bench figure `mask_latency_cycles` |
 | Read to write-back | at most 9 cycles | 9 cycles, fixed by the pipeline | pipeline table in the specification |
-| Size | about 32,000 cells | 47,993 partition cells from synthesis (38,222 without buffers) and 3,208 top cells, at MAIN_SLOTS 2 (open) | sign-off runs 11 and 5 |
+| Size | about 32,000 cells, an estimate until trial synthesis; locked limits 56,000 partition and 8,000 top cells | 47,993 partition cells from synthesis (38,222 without buffers) and 3,208 top cells, at MAIN_SLOTS 2 | sign-off runs 11 and 5 |
 | Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (aspect 3.991, 4.219 mm2), 51.9% over both levels | top sign-off run 5, `make utilization` |
 | Static IR drop, each rail | 0.8% per level at workload power | partition 0.744% (VDD_SW, VSS) at 54.7 mW, top 0.495% at 125.5 mW, both fed at the chip's taps | sign-off runs 11 and 5 |
 | Power-down proof | four-state simulation on the final netlists | PASS: every output and macro input known in all 597 cycles off, all 716 mask bytes equal to the model's, 256 of them after resume | `make sim-power` |
@@ -62,7 +61,24 @@ Release below. `runs/closure_4.rst` gives each run of this pass with its cause a
 
 ### Release
 
-RELEASE_PLACEHOLDER
+The release run is `make signoff` on a clean checkout of commit `1b68c69`, with an empty build folder. It
+built both levels from RTL and ran sign-off of each level and our own checks in 1 hour 55 minutes, and all
+eight checks passed (`runs/excerpts/release_1.txt`):
+
+| Check | Result |
+|---|---|
+| `signoff run signoff/cbe_core.toml` | SIGNOFF PASS, 28 passed, lock compared |
+| `signoff run signoff/cbe_top.toml` | SIGNOFF PASS, 31 passed |
+| flat timing, clock report, utilization | PASS, the figures of the tables above (utilization 51.96%) |
+| scan flush, four-state reset, power cycle | PASS |
+
+Its layouts equal those of the build above: the partition's DEF is the same file, and the top's differs only
+in the order of the members of its region groups, with the same timing after the ECO. Nothing is pending in
+`signoff/pending`. RELEASE_BARS
+
+This is release 1.0, tagged `v1.0`. The tag's commit adds only documents, run records and the hand-off
+rule's folder creation to `1b68c69`, so it builds the same layouts. The block is signed off. What stays
+open is listed below, none of it a sign-off item.
 
 ### RTL changes after freeze
 
@@ -117,8 +133,8 @@ the layout pictures without a display.
   sign-off's extraction with the kit's views is open (integration notes, Open items).
 - Thin margins: flat hold +0.009 ns at the slow corner (a partition register into an SRAM's `A_DIN`), the
   top's clock slew 148.4 ps against 150 at the typical corner, and the clock report's 0.455 ns against 0.5.
-- The design is about 50% above the requirements' 32,000 cells at the smallest accepted MAIN_SLOTS
-  (47,993 partition cells from synthesis, 38,222 without buffers). Each slot slice costs about 7,000
+- The design is about 50% above the scope's estimate of 32,000 cells at the smallest accepted MAIN_SLOTS
+  (47,993 partition cells from synthesis, 38,222 without buffers), within the locked limits. Each slot slice costs about 7,000
   cells, most of it the colour test's multiplier and the per-slice codeword pipeline.
 - The bench's runs take about 23 to 49 s together in Verilator, depending on the machine's load, at or over
   the 40 s that keeps mutant and gate-level runs short. Almost all of it is the matcher's bit-level column
