@@ -150,6 +150,11 @@ Its figures equal runs 11 and 5. The partition's final DEF is byte for byte the 
 top's differs from run 5's only in the order of its region groups' members, with the same timing after the
 ECO, so the flow repeats with the thread counts pinned.
 
+On the same build, a ``--record`` run of each level wrote the figures to ``runs/signoff.csv``, and
+``signoff run signoff/NAME.toml --release`` then read SIGNOFF PASS at both levels (28 and 31 checks passed).
+A first try with ``--release --record`` together stopped at once, since a release compares with a record
+written in a run of its own.
+
 Not checked on this pass: the partition against the kit's current cell views with sign-off's extraction
 (integration notes, Open items), and the planted faults of flat timing, the clock report and the four-state
 reset, which failed as they should on earlier builds and were not run again.

@@ -19,17 +19,17 @@ cbe_top,bench_frame_cycles,1024
 cbe_top,bench_mask_latency_cycles,11
 cbe_top,bench_sweep_end_ns,96258
 cbe_top,bench_sweep_start_ns,78459.3
-cbe_top,cell_area_um2,142046
+cbe_top,cell_area_um2,142082
 cbe_top,core_area_um2,4.14585e+06
 cbe_top,die_area_um2,4.21858e+06
 cbe_top,die_aspect_ratio,3.99066
 cbe_top,excepted_endpoints,1202
 cbe_top,exceptions,16
-cbe_top,hold_slack_ns,0.045865
+cbe_top,hold_slack_ns,0.044071
 cbe_top,max_delays_ns,8.695
 cbe_top,period_ns,8.695
-cbe_top,power_mw,125.54
-cbe_top,setup_slack_ns,0.461187
+cbe_top,power_mw,125.536
+cbe_top,setup_slack_ns,0.460274
 cbe_top,synth_cells,3208
 cbe_top,timed_endpoints,13179
-cbe_top,wire_length_um,592185
+cbe_top,wire_length_um,592115

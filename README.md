@@ -74,7 +74,9 @@ eight checks passed (`runs/excerpts/release_1.txt`):
 
 Its layouts equal those of the build above: the partition's DEF is the same file, and the top's differs only
 in the order of the members of its region groups, with the same timing after the ECO. Nothing is pending in
-`signoff/pending`. RELEASE_BARS
+`signoff/pending`. With the release figures written to `runs/signoff.csv` by a `--record` run of each level,
+`signoff run signoff/NAME.toml --release` read SIGNOFF PASS at both levels on the same build (28 and 31 checks
+passed).
 
 This is release 1.0, tagged `v1.0`. The tag's commit adds only documents, run records and the hand-off
 rule's folder creation to `1b68c69`, so it builds the same layouts. The block is signed off. What stays
