@@ -56,7 +56,7 @@ below). `runs/closure_4.rst` gives each run of this pass with its cause and fix.
 | Scan flush | PASS, 11 chains, 5,684 registers, longest 586 | `make sim-scan` |
 | Four-state reset | PASS, 95 signals known in every cycle after `rst_n` | `make sim-reset` |
 | Power cycle, mid-frame, with the masks after resume | PASS; a removed clamp and a macro write while off both fail | `make sim-power`, `sim-power-broken`, `sim-power-write-broken` |
-| Memory BIST | PASS; a forced `A_DOUT` bit of `u_code_a[2]` fails naming that macro alone | `make sim-bist`, `sim-bist-broken` |
+| Memory BIST | PASS; a forced `A_DOUT` bit of `u_code_a[2]`, `u_code_b[1]` or `u_count_b` fails naming that macro alone | `make sim-bist`, `sim-bist-broken` |
 | Hand-off views and SDC | every view built; each resolved SDC equals its original at every corner and port; a changed delay fails | `make handoff`, `handoff-sdc-broken` |
 
 ### Release
