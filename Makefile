@@ -180,12 +180,20 @@ endif
 # Gate-level simulations of our own: scan flush, four-state reset, power cycle
 -include flow/sim.mk
 
+# Release 1.1, the timing ECO on the routed 1.0 databases
+-include eco/eco.mk
+
+# The same checks on the ECO databases of release 1.1
+-include eco/checks.mk
+
 # Hand-off views of both levels
-# They come from the final databases in HANDOFF_CORE and HANDOFF_TOP. With the defaults, make builds
-# both levels first. Pointed at another build's results, it only reads them.
+# They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.1's, the
+# timing ECO of both levels (eco/eco.mk). With the defaults, make builds the ECO first. Pointed at another
+# build's results, it only reads them. HANDOFF_CORE=build/core HANDOFF_TOP=build/top gives release 1.0's,
+# built first as before.
 HANDOFF := build/handoff
-HANDOFF_CORE ?= $(CORE)
-HANDOFF_TOP ?= $(TOP)
+HANDOFF_CORE ?= build/eco/core
+HANDOFF_TOP ?= build/eco/top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -307,9 +315,10 @@ handoff-sdc-broken: $(HANDOFF_CHECK_SCRIPTS) $(HANDOFF_BLOCK)/cbe_top_func.sdc $
 	@cat $(HANDOFF_BROKEN)/cbe_top_func.check
 	@! grep -q FAIL $(HANDOFF_BROKEN)/cbe_top_func.check
 
-# Both levels to GDS, then sign-off of each and our own checks
-.PHONY: signoff
-signoff: core top
+# Both levels to GDS and their timing ECO, then sign-off of release 1.0 and 1.1 at each level and our own
+# checks on the ECO. eco also names the ECO's folder, so it is declared phony here too.
+.PHONY: signoff eco
+signoff: core top eco
 	scripts/signoff_all.sh
 
 # Continuous-integration test, as the README gives it

@@ -15,6 +15,22 @@ cbe_core,setup_slack_ns,0.168685
 cbe_core,synth_cells,47993
 cbe_core,timed_endpoints,20914
 cbe_core,wire_length_um,2.56443e+06
+cbe_core_eco,bench_frame_cycles,1024
+cbe_core_eco,bench_mask_latency_cycles,11
+cbe_core_eco,bench_sweep_end_ns,96258
+cbe_core_eco,bench_sweep_start_ns,78459.3
+cbe_core_eco,cell_area_um2,722467
+cbe_core_eco,core_area_um2,1.85918e+06
+cbe_core_eco,die_area_um2,1.85918e+06
+cbe_core_eco,excepted_endpoints,0
+cbe_core_eco,exceptions,4
+cbe_core_eco,hold_slack_ns,0.040647
+cbe_core_eco,period_ns,8.695
+cbe_core_eco,power_mw,55.4109
+cbe_core_eco,setup_slack_ns,0.11836
+cbe_core_eco,synth_cells,47993
+cbe_core_eco,timed_endpoints,20914
+cbe_core_eco,wire_length_um,2.56594e+06
 cbe_top,bench_frame_cycles,1024
 cbe_top,bench_mask_latency_cycles,11
 cbe_top,bench_sweep_end_ns,96258

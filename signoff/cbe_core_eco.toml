@@ -33,7 +33,8 @@ lib = "$cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
 [frozen]
 start = "build/core/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-reason = "Timing ECO of release 1.1 on the routed database of release 1.0"
+except = ["place9011"]
+reason = "Timing ECO of release 1.1 on the routed database of release 1.0. Setup repair sized up place9011, a placement buffer on a read-data path into the matcher, and legalising moved it one site (0.48 um) to fit."
 
 # The ECO's margins
 # Setup at the slow corner at least 0.05 ns in each mode, and hold at least 0.02 ns at every corner.

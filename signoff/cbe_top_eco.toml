@@ -47,7 +47,8 @@ report = "$partition_report"
 [frozen]
 start = "build/top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-reason = "Timing ECO of release 1.1 on the routed database of release 1.0"
+except = ["clkdelay_902103", "clkdelay_932106"]
+reason = "Timing ECO of release 1.1 on the routed database of release 1.0. With the kit's cell views, the two delay buffers that hold back the BIST status registers' clock drove those registers' clock pins at 151.7 ps at the typical corner, over the 150 ps limit. The ECO sized both from buf_2 to buf_4, and legalising moved clkdelay_902103 by 25 um to fit."
 
 # The ECO's margins
 # Setup at the slow corner at least 0.05 ns in each mode, and hold at least 0.02 ns at every corner.
