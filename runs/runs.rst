@@ -6,7 +6,9 @@ the setup uncertainty of the specification. Up to placement it comes from estima
 clocks, with hold at the slow corner before any tree exists. From the clock tree on, clocks are propagated
 and hold is at the fast corner (1.32 V, -40 C). Global-route rows use global-route estimates, later rows
 parasitics extracted with the kit's rules. DRC counts the detailed router's markers. Area is the placed
-standard-cell area of the level (the top's excludes macros and the partition).
+standard-cell area of the level (the top's excludes macros and the partition). The ``eco 1`` rows are timed
+with the kit's cell views on parasitics extracted as sign-off extracts them, and give the worst hold over
+every corner.
 
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 Run                    Stage        WNS (ns)    TNS (ns)    hold (ns)  overflow  DRC     area (um2)      record
@@ -60,6 +62,15 @@ top 4 run 5 global      global rte   +0.901      0.000       -0.070     0       
 top 4 run 5 detail      detail rte   +0.351      0.000       -0.147     0         0       n/a             closure_4.rst
 top 4 run 5 ECO         ECO          +0.382      0.000       +0.043     n/a       0       142,080         closure_4.rst
 top sign-off 5          sign-off     +0.460      n/a         +0.044     n/a       0       142,080         closure_4.rst (PASS)
+eco 1 start partition   sign-off     -0.146      n/a         +0.026     n/a       n/a     720,540         eco_1.rst (kit's views on 1.0)
+eco 1 start top         sign-off     +0.382      n/a         +0.023     n/a       n/a     142,080         eco_1.rst (clock slew 151.7 ps)
+eco 1 dev partition     ECO          +0.120      n/a         +0.016     n/a       0       n/a             eco_1.rst (output hold, two rounds)
+eco 1 dev flat          flat         +0.183      n/a         +0.019     n/a       n/a     n/a             eco_1.rst (top hold margin 0.06)
+eco 1 partition         ECO          +0.119      n/a         +0.041     n/a       0       722,467         eco_1.rst (one round)
+eco 1 partition run 2   sign-off     +0.118      n/a         +0.041     n/a       0       722,467         eco_1.rst (PASS, --record)
+eco 1 top               ECO          +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (one round)
+eco 1 top run 1         sign-off     +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (PASS, --record)
+eco 1 flat              flat         +0.184      n/a         +0.063     n/a       n/a     n/a             eco_1.rst (make eco-flat-timing)
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 
 Core place 3 is the partition with every slice's op pipeline kept apart, after the fixes of the two records

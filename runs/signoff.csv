@@ -49,3 +49,21 @@ cbe_top,setup_slack_ns,0.460274
 cbe_top,synth_cells,3208
 cbe_top,timed_endpoints,13179
 cbe_top,wire_length_um,592115
+cbe_top_eco,bench_frame_cycles,1024
+cbe_top_eco,bench_mask_latency_cycles,11
+cbe_top_eco,bench_sweep_end_ns,96258
+cbe_top_eco,bench_sweep_start_ns,78459.3
+cbe_top_eco,cell_area_um2,142835
+cbe_top_eco,core_area_um2,4.14585e+06
+cbe_top_eco,die_area_um2,4.21858e+06
+cbe_top_eco,die_aspect_ratio,3.99066
+cbe_top_eco,excepted_endpoints,1202
+cbe_top_eco,exceptions,16
+cbe_top_eco,hold_slack_ns,0.089322
+cbe_top_eco,max_delays_ns,8.695
+cbe_top_eco,period_ns,8.695
+cbe_top_eco,power_mw,126.31
+cbe_top_eco,setup_slack_ns,0.473907
+cbe_top_eco,synth_cells,3208
+cbe_top_eco,timed_endpoints,13179
+cbe_top_eco,wire_length_um,593156
