@@ -11,10 +11,12 @@ These notes give what the chip needs from us and what we need from the chip.
 Where the figures come from
 ===========================
 
-Every figure here comes from the signed-off build on the 4,103.04 x 1,028.16 um outline, which partition
-sign-off run 11 and top sign-off run 5 passed. The pin positions and the slack figures come from ``make
-handoff`` on that build's final databases, and the scan chain lengths from ``make sim-scan`` on its final
-netlists.
+Every figure here comes from release 1.1, the timing ECO of both levels on the routed databases of release
+1.0, on the 4,103.04 x 1,028.16 um outline. The ECO only sized cells and added buffers, so ports, pins, pin
+order and outline are those of 1.0, and sign-off compared them. Its sign-off runs ``cbe_core_eco`` run 2 and
+``cbe_top_eco`` run 1 passed on the kit's cell views (revision 0.1.4) and sign-off's extraction
+(``runs/eco_1.rst``). The pin positions and the slack figures come from ``make handoff`` on the ECO's final
+databases, and the scan chain lengths from ``make eco-sim-scan`` on its final netlists.
 
 The block
 =========
@@ -382,8 +384,10 @@ nothing, but ``pd_ack`` waits for the stall to end.
 Hand-off views
 ==============
 
-``make handoff`` builds the views into ``build/handoff`` from the final databases of both levels. It takes them
-from ``build/core`` and ``build/top`` unless ``HANDOFF_CORE`` and ``HANDOFF_TOP`` name other directories.
+``make handoff`` builds the views into ``build/handoff`` from the final databases of both levels. It takes release
+1.1's, from ``build/eco/core`` and ``build/eco/top``, unless ``HANDOFF_CORE`` and ``HANDOFF_TOP`` name other
+directories (``build/core`` and ``build/top`` give release 1.0's). The top's Liberty and every slack below are
+timed with the kit's cell views on parasitics extracted as sign-off extracts them.
 
 .. list-table::
    :header-rows: 1
@@ -429,41 +433,39 @@ slack at every corner and the slack through every port must equal the original's
      - Result
    * - top
      - func
-     - 0.3819
-     - 0.0434
+     - 0.4739
+     - 0.0893
      - 74
      - same as the original
    * - top
      - shift
-     - 5.5017
-     - 0.0434
+     - 5.5132
+     - 0.0893
      - 74
      - same as the original
    * - top
      - mbist
-     - 0.3819
-     - 0.0434
+     - 0.4739
+     - 0.0893
      - 74
      - same as the original
    * - partition
      - func
-     - \-0.1465
-     - 0.0250
+     - 0.1186
+     - 0.0409
      - 1,284
      - same as the original
    * - partition
      - shift
-     - 20.2195
-     - 0.0352
+     - 20.4846
+     - 0.0605
      - 1,284
      - same as the original
 
-The partition's functional setup reads -0.1465 ns here and +0.169 ns in sign-off, on the same parasitics. The
-difference is the cell Liberty. These checks read the kit's ``sg13g2_stdcell`` views (revision 0.1.4), as our
-flow does, while sign-off reads the copy in the flow platform (revision 0.1.3). With the platform's copy this
-check gives +0.1687 ns, sign-off's figure to the picosecond, so the hand-off SPEF agrees with sign-off's
-extraction. A chip team timing the block with the kit's newer views should expect the partition about 0.3 ns
-slower at the slow corner than sign-off saw.
+These figures equal those of the ECO's sign-off runs to half a picosecond. On the flow platform's older copy of
+the cell views (revision 0.1.3), which sign-off takes by default, the same databases read +0.416 ns setup and
++0.044 ns hold in the partition and +0.551 ns and +0.101 ns at the top, so the block holds on both releases
+of the Liberty.
 
 ``make handoff-sdc-broken`` raises the top's ``pd_ack`` output delay in the functional copy by 0.1 ns, which
 leaves the worst slack alone, and must fail this check.
@@ -471,14 +473,10 @@ leaves the worst slack alone, and must fail this check.
 Open items
 ==========
 
-The partition's flow times with the kit's cell views (revision 0.1.4) on a nominal SPEF that keeps the flow's
-low via resistance, and its Liberty for the top was written from that. Sign-off extracts with the LEF's via
-resistance, scales the capacitance by 1.12 at the slow corner, and times with the flow platform's cell views
-(revision 0.1.3). The hand-off SPEF is extracted as sign-off's is. With the kit's views on the hand-off SPEF
-the partition's worst functional setup at the slow corner is -0.1465 ns, where sign-off reads +0.169 ns, so a
-chip-level run with the kit's current views would see a miss of about 0.15 ns inside the partition that neither
-sign-off nor the top's Liberty of the partition shows. Closing the partition on sign-off's extraction with the
-kit's current views is still open.
+Release 1.0's databases (tag ``v1.0``) were closed on the flow's nominal extraction and signed off with the
+platform's cell views. With the kit's views and sign-off's extraction their partition misses setup by
+0.146 ns, flat hold over both levels misses by 0.015 ns at the typical corner, and eight clock pins of the top
+reach 151.7 ps against 150 ps. Release 1.1 closes all of these, so a chip team should take 1.1's views.
 
 The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
 the SDC of each mode.

@@ -854,6 +854,43 @@ and ``rst_n`` into ``clk``. Every crossing and asynchronous input is bounded by 
 8.695 ns. Setup uncertainty is 3% of each period (0.261 ns on ``clk``, 1.5 ns on ``ring_clk``, 1.2 ns in shift)
 and hold uncertainty is 50 ps.
 
+Timing margins
+--------------
+
+We time with the kit's cell Liberty (revision 0.1.4), on parasitics extracted as sign-off extracts them, at
+each corner. Each level keeps at least 0.05 ns of setup slack at the slow corner in every mode and at least
+0.02 ns of hold slack at every corner, and so does the block timed flat over both levels. Release 1.1 meets
+these margins after its ECO, with the figures below from its sign-off runs and our own checks
+(``runs/eco_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Partition
+     - Top
+     - Flat
+   * - setup, slow corner, worst mode
+     - +0.118 ns
+     - +0.474 ns
+     - +0.184 ns
+   * - hold, worst corner
+     - +0.041 ns (fast)
+     - +0.089 ns (fast)
+     - +0.063 ns (fast)
+   * - clock-pin slew at the typical corner, at most 150 ps
+     - 47.9 ps
+     - 103.0 ps
+     - n/a
+   * - register clock arrival from the mean, at most 0.5 ns
+     - 0.160 ns
+     - 0.462 ns
+     - 0.453 ns
+
+The same databases also pass timing on the flow platform's copy of the Liberty (revision 0.1.3), with +0.416 ns
+setup and +0.044 ns hold in the partition and +0.551 ns and +0.101 ns at the top.
+
 Power intent
 ============
 
@@ -1043,7 +1080,7 @@ Clock trees
 -----------
 
 The partition's tree runs along its length from ``clk`` at the pin gap, and its Liberty views give the top its
-insertion delay as the clock tree path (1.40 to 1.83 ns at the slow corner on the signed-off build). The top's tree is
+insertion delay as the clock tree path (1.44 to 1.88 ns at the slow corner on release 1.1). The top's tree is
 built to this plan, which ``flow/top/cts.tcl`` carries out.
 
 * The partition's clock pin is a sink of the top's tree, clocked early by the partition's insertion delay, so the
@@ -1051,7 +1088,8 @@ built to this plan, which ``flow/top/cts.tcl`` carries out.
 * Each SRAM hangs on the clock gate of its own capture registers, a gate and a gated subtree ahead of them,
   which the SRAM spends on its access time and the hold of its inputs.
 * Leaves drive at most 8 sinks, and no register lies more than 150 um from its leaf buffer, which keeps clock
-  slew at the typical corner under 150 ps.
+  slew at the typical corner under 150 ps. With the kit's current views, two delay buffers ahead of the BIST
+  status registers needed one size up (buf_4), which release 1.1's ECO gave them.
 * Tree nets that run from one channel to the other cross the partition at planned TopMetal1 columns through a
   pair of buffers. Signal nets do the same, including those that repair makes after placement.
 * Every register on a port path, found by timing paths through any logic, is clocked within 0.25 ns of the

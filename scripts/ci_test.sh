@@ -38,6 +38,7 @@ step_fails() {
 }
 
 step model python3 -m unittest model.test_model
+step configurations bash -c 'for level in cbe_core cbe_top cbe_core_eco cbe_top_eco; do signoff validate signoff/$level.toml || exit 1; done'
 step signoff-function signoff run signoff/cbe_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top
 step flow-core make ci-flow
 step early-core signoff run signoff/cbe_core.toml --early build/core/4_1_global_place.odb

@@ -16,71 +16,83 @@ partition in the central band and the east block at the right. The routed partit
 
 ## Status
 
-The design is **signed off** as release 1.0. Both levels pass sign-off on the 4,103.04 x 1,028.16 um
-outline, with the lock compared and nothing pending, and our own checks pass. The figures below come from
-partition sign-off run 11 and top sign-off run 5, whose design and flow files are those of commit `1b68c69`,
-and the release run, `make signoff` from a clean checkout of `1b68c69`, gave the same figures (Release
-below). `runs/closure_4.rst` gives each run of this pass with its cause and fix.
+The design is **signed off** as release 1.1, a timing ECO on the routed databases of release 1.0 that closes
+both levels on the kit's current cell views (Liberty revision 0.1.4) with margin. Both levels pass sign-off
+of their ECO configurations (`signoff/cbe_core_eco.toml`, `signoff/cbe_top_eco.toml`) with the lock compared
+and nothing pending, and our own checks pass on the ECO databases. The ECO only sizes cells and adds buffers,
+and sign-off's frozen check holds ports, pins, pin order, outline, logic, placement and clock tree to 1.0,
+with three resized cells excepted by name.
+
+| Release | Commit | Built from | Signed off with |
+|---|---|---|---|
+| 1.1 | `0bd5779` (flow and ECO), documents and records in later commits | 1.0's databases, then `make eco` | the kit's cell Liberty 0.1.4 and sign-off's extraction |
+| 1.0 | `f2fe996`, tag `v1.0` (design and flow of `1b68c69`) | RTL, `make core top` | the flow platform's cell Liberty 0.1.3, sign-off's default |
+
+The figures below are release 1.1's, from partition ECO sign-off run 2 and top ECO sign-off run 1 on the
+build of commit `0bd5779` and from our own checks on the same build. `runs/eco_1.rst` gives the starting
+point on the 1.0 databases, each change with its cause and the figures before and after.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 115 MHz (8.695 ns), every corner with OCV | +0.169 ns setup (slow), +0.029 ns hold (fast) | partition sign-off run 11 |
-| Core clock, top level | same | +0.460 ns setup (slow), +0.044 ns hold (slow), every mode | top sign-off run 5 |
-| Core clock, both levels flat | same | +0.331 ns setup (slow), +0.009 ns hold (slow), every mode | `make flat-timing` on run 5 |
+| Core clock, partition | 115 MHz (8.695 ns), every corner with OCV; the ECO's margins of +0.05 ns setup at the slow corner and +0.02 ns hold | +0.118 ns setup (slow), +0.041 ns hold (fast) | partition ECO sign-off run 2 |
+| Core clock, top level | same | +0.474 ns setup (slow), +0.089 ns hold (fast), every mode | top ECO sign-off run 1 |
+| Core clock, both levels flat | same | +0.184 ns setup (slow), +0.063 ns hold (fast), every mode | `make eco-flat-timing` |
+| Clock-pin slew at the typical corner | at most 150 ps | 103.0 ps at the top (47 ps left), 47.9 ps in the partition | ECO sign-off runs |
+| Clock arrivals from the mean | at most 0.5 ns, our own check | 0.462 ns at the top (0.038 ns left), 0.453 ns over both levels | `make eco-clock-report` |
 | Throughput, plain frame | one cell per cycle (1,024 cycles a frame) | 1,024 cycles | bench, every run |
 | Latency, cell in to mask byte out | at most 12 cycles | 11 from acceptance on every byte the output did not hold back, 12 at most over all runs | bench figure `mask_latency_cycles` |
 | Read to write-back | at most 9 cycles | 9 cycles, fixed by the pipeline | pipeline table in the specification |
-| Size | about 32,000 cells, an estimate until trial synthesis; locked limits 56,000 partition and 8,000 top cells | 47,993 partition cells from synthesis (38,222 without buffers) and 3,208 top cells, at MAIN_SLOTS 2 | sign-off runs 11 and 5 |
-| Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (aspect 3.991, 4.219 mm2), 51.9% over both levels | top sign-off run 5, `make utilization` |
-| Static IR drop, each rail | 0.8% per level at workload power | partition 0.744% (VDD_SW, VSS) at 54.7 mW, top 0.495% at 125.5 mW, both fed at the chip's taps | sign-off runs 11 and 5 |
-| Power-down proof | four-state simulation on the final netlists | PASS: every output and macro input known in all 597 cycles off, all 716 mask bytes equal to the model's, 256 of them after resume | `make sim-power` |
-| Memory BIST | BIST on the final netlist | PASS on all ten macros, status read over the ring | `make sim-bist` |
+| Size | about 32,000 cells, an estimate until trial synthesis; locked limits 56,000 partition and 8,000 top cells | 47,993 partition cells from synthesis (38,222 without buffers) and 3,208 top cells, at MAIN_SLOTS 2; the ECO added 108 and 45 | ECO sign-off runs |
+| Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (aspect 3.991, 4.219 mm2), 52.02% over both levels | top ECO sign-off run 1, `make eco-utilization` |
+| Static IR drop, each rail | 0.8% per level at workload power | partition 0.753% (VDD_SW) at 55.4 mW, top 0.500% (VSS) at 126.3 mW, both fed at the chip's taps | ECO sign-off runs |
+| Power-down proof | four-state simulation on the final netlists | PASS: every output and macro input known in all 597 cycles off, the masks after resume equal to the model's | `make eco-sim-power` |
+| Memory BIST | BIST on the final netlist | PASS on all ten macros, status read over the ring | `make eco-sim-bist` |
+
+On the flow platform's older cell views (0.1.3) the ECO databases read +0.416 ns setup and +0.044 ns hold in
+the partition and +0.551 ns and +0.101 ns at the top (sign-off `--only timing` with
+`-D cells=$FLOW_HOME/platforms/ihp-sg13g2/lib`), so the block holds on both releases of the Liberty.
 
 ### Sign-off runs
 
-| Level | Verdict | What failed | Run |
+| Configuration, database | Verdict | Notes | Run |
 |---|---|---|---|
-| cbe_core | SIGNOFF PASS, 27 passed | nothing; mutants 29 of 30 and 19 of 20, coverage, gatesim, drc, lvs, ir, power | `signoff run signoff/cbe_core.toml --record`, run 11 |
-| cbe_top | SIGNOFF PASS, 31 passed | nothing; mutants 27 of 30 and 20 of 20, drc with the kit's extra rules, lvs, ir, goals | `signoff run signoff/cbe_top.toml`, run 5 |
-| cbe_top | SIGNOFF FAIL, 29 passed | only the two pending rows for port skew, which nothing failed under any more | run 4 |
-| cbe_top | SIGNOFF FAIL, 20 passed | tree nets named as their buffers (netlist unreadable, 535 nets partly annotated), port skew 0.613 ns, stale fanout and slew rows | run 3 |
+| `cbe_core_eco`, ECO | SIGNOFF PASS, 29 passed | goals met, frozen with `place9011` excepted, mutants 29 of 30 and 19 of 20, drc, lvs, ir, power | partition ECO run 2, `--record` |
+| `cbe_top_eco`, ECO | SIGNOFF PASS, 31 passed | goals met, frozen with two `clkdelay` buffers excepted, levels from the partition's ECO run, mutants 27 of 30 and 20 of 20, drc with the kit's extra rules | top ECO run 1, `--record` |
+| `cbe_core_eco`, ECO | SIGNOFF FAIL, 29 passed | only `record`, with no row in `runs/signoff.csv` yet | partition ECO run 1 |
+| `cbe_core_eco`, 1.0 | timing only, setup FAIL | -0.146 ns setup at the slow corner, the ECO's starting point | `-D layout=build/core --only timing` |
+| `cbe_top_eco`, 1.0 | timing only, clocks FAIL | 151.7 ps clock-pin slew at the typical corner | `--only timing` on the 1.0 files |
+| `cbe_core`, 1.0 | SIGNOFF PASS, 28 passed | the 1.0 configuration after its settings moved to `signoff/cbe_core.design.toml` | this pass |
 
 ### Our own checks
 
-| Check | Result | Run |
+| Check | Result on the ECO databases | Run |
 |---|---|---|
-| Ports reached by their nets, final DEF of each level | PASS, 1,284 partition ports and 74 top ports; failed as it should on the partition's run 8 DEF | `scripts/check_pins.py`, in `make core` and `make top` |
-| Flat timing over both levels, every mode and corner | PASS, +0.331 ns setup and +0.009 ns hold at the slow corner, every driver annotated | `make flat-timing` |
-| Clock arrivals within 0.5 ns of each clock's mean | PASS, worst 0.455 ns on the top and 0.422 ns over both levels, at the slow corner | `make clock-report` |
-| Utilization over both levels | PASS, 51.9% (one point either way of 52%); failed as it must at 55.80% on the old outline | `make utilization` |
-| Scan flush | PASS, 11 chains, 5,684 registers, longest 586 | `make sim-scan` |
-| Four-state reset | PASS, 95 signals known in every cycle after `rst_n` | `make sim-reset` |
-| Power cycle, mid-frame, with the masks after resume | PASS; a removed clamp and a macro write while off both fail | `make sim-power`, `sim-power-broken`, `sim-power-write-broken` |
-| Memory BIST | PASS; a forced `A_DOUT` bit of `u_code_a[2]`, `u_code_b[1]` or `u_count_b` fails naming that macro alone | `make sim-bist`, `sim-bist-broken` |
-| Hand-off views and SDC | every view built; each resolved SDC equals its original at every corner and port; a changed delay fails | `make handoff`, `handoff-sdc-broken` |
+| Ports reached by their nets, final DEF of each level | PASS, 1,284 partition ports and 74 top ports | `scripts/check_pins.py`, in `make eco` |
+| Flat timing over both levels, every mode and corner, kit's views | PASS, +0.184 ns setup (slow), +0.063 ns hold (fast), every driver annotated; a net left out of either level's SPEF fails | `make eco-flat-timing`, `eco-flat-annotation-core-broken`, `eco-flat-annotation-top-broken` |
+| Clock arrivals within 0.5 ns of each clock's mean | PASS, worst 0.462 ns on the top, 0.453 ns over both levels, at the slow corner | `make eco-clock-report` |
+| Utilization over both levels | PASS, 52.02% (one point either way of 52%) | `make eco-utilization` |
+| Scan flush | PASS, 11 chains, 5,684 registers, longest 586; two exchanged scan inputs fail | `make eco-sim-scan`, `eco-sim-scan-broken` |
+| Four-state reset | PASS, 95 signals known in every cycle after `rst_n`; a register's reset tied off fails | `make eco-sim-reset`, `eco-sim-reset-broken` |
+| Power cycle, mid-frame, with the masks after resume | PASS | `make eco-sim-power` |
+| Memory BIST | PASS on all ten macros | `make eco-sim-bist` |
+| Hand-off views and SDC | every view built from the ECO databases; each resolved SDC equals its original at every corner and port; a changed delay fails | `make handoff`, `handoff-sdc-broken` |
+
+The planted faults of the power-cycle and BIST benches (`sim-power-broken`, `sim-power-write-broken`,
+`sim-bist-broken`) were not run again on the ECO netlists. They ran on the 1.0 netlists, and the ECO changes
+only sizes and buffers.
 
 ### Release
 
-The release run is `make signoff` on a clean checkout of commit `1b68c69`, with an empty build folder. It
-built both levels from RTL and ran sign-off of each level and our own checks in 1 hour 55 minutes, and all
-eight checks passed (`runs/excerpts/release_1.txt`):
+RELEASE_RUN
 
-| Check | Result |
-|---|---|
-| `signoff run signoff/cbe_core.toml` | SIGNOFF PASS, 28 passed, lock compared |
-| `signoff run signoff/cbe_top.toml` | SIGNOFF PASS, 31 passed |
-| flat timing, clock report, utilization | PASS, the figures of the tables above (utilization 51.96%) |
-| scan flush, four-state reset, power cycle | PASS |
+### Release 1.0
 
-Its layouts equal those of the build above: the partition's DEF is the same file, and the top's differs only
-in the order of the members of its region groups, with the same timing after the ECO. Nothing is pending in
-`signoff/pending`. With the release figures written to `runs/signoff.csv` by a `--record` run of each level,
-`signoff run signoff/NAME.toml --release` read SIGNOFF PASS at both levels on the same build (28 and 31 checks
-passed).
-
-This is release 1.0, tagged `v1.0`. The tag's commit adds only documents, run records and the hand-off
-rule's folder creation to `1b68c69`, so it builds the same layouts. The block is signed off. What stays
-open is listed below, none of it a sign-off item.
+Release 1.0 is commit `f2fe996`, tagged `v1.0`, whose design and flow files are those of `1b68c69`. `make
+signoff` on a clean checkout of `1b68c69` built both levels and passed all eight checks of that time
+(`runs/excerpts/release_1.txt`): SIGNOFF PASS at both levels on the platform's cell views (28 and 31 checks),
++0.169 ns setup and +0.029 ns hold in the partition, +0.460 ns and +0.044 ns at the top, flat +0.331 ns and
++0.009 ns on the flow's extraction. `make core top` still builds those databases unchanged, and
+`signoff/cbe_core.toml` and `signoff/cbe_top.toml` still sign them off.
 
 ### RTL changes after freeze
 
@@ -98,13 +110,14 @@ the layout pictures without a display.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model checks, bench and mutants through `signoff`, the partition through global placement, the early sign-off of both levels and the floorplan target check |
+| `make test` | the CI test: model checks, the four sign-off configurations read by `signoff validate`, bench and mutants through `signoff`, the partition through global placement, the early sign-off of both levels and the floorplan target check |
 | `make core` | the partition from RTL to its routed database, GDS, abstract views and pictures |
 | `make top` | the top level to its routed database and GDS around the partition's views |
-| `make signoff` | both levels to GDS, then `signoff` on each level and our own checks, one line a check |
-| `make handoff` | the hand-off views of both levels in `build/handoff` |
-| `make flat-timing clock-report utilization` | flat timing over both netlists, clock arrivals, utilization over both levels |
-| `make sim-scan sim-reset sim-power sim-bist` | the scan flush, four-state reset, power-cycle and memory BIST simulations of the final netlists |
+| `make eco` | the timing ECO of both levels on the 1.0 databases, in `build/eco` (release 1.1) |
+| `make signoff` | both levels to GDS and their ECO, then `signoff` of 1.0 and 1.1 at each level, 1.1's timing on the platform's cell views, and our own checks on the ECO, one line a check |
+| `make handoff` | the hand-off views of both levels from the ECO databases in `build/handoff` |
+| `make eco-flat-timing eco-clock-report eco-utilization` | flat timing over both ECO netlists, clock arrivals, utilization over both levels; without `eco-` on the 1.0 databases |
+| `make eco-sim-scan eco-sim-reset eco-sim-power eco-sim-bist` | the scan flush, four-state reset, power-cycle and memory BIST simulations of the ECO netlists; without `eco-` on 1.0's |
 | `python3 -m unittest model.test_model` | the reference model's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `signoff run signoff/cbe_top.toml --only design,bench` | the bench on the RTL |
@@ -121,6 +134,7 @@ the layout pictures without a display.
 | `model/` | the bit-exact reference model and the case generator |
 | `constraints/` | SDC per level and mode (`func`, `shift`, and `mbist` at the top) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `geometry.tcl` with the floorplan figures |
+| `eco/` | the timing ECO of release 1.1 and the make targets of our own checks on its databases |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the CI test and the floorplan and scan target check |
 | `doc/` | specification, interface, design review and integration notes |
@@ -128,13 +142,14 @@ the layout pictures without a display.
 
 ## Open items
 
-- Cell Liberty revisions. Our flow and hand-off read the kit's cell views (revision 0.1.4), sign-off reads
-  the copy in the flow platform (revision 0.1.3). On the hand-off SPEF, which matches sign-off's extraction,
-  the partition's functional setup at the slow corner is -0.147 ns with the kit's views and +0.169 ns with
-  sign-off's. A chip-level run with the kit's current views would see that miss. Closing the partition on
-  sign-off's extraction with the kit's views is open (integration notes, Open items).
-- Thin margins: flat hold +0.009 ns at the slow corner (a partition register into an SRAM's `A_DIN`), the
-  top's clock slew 148.4 ps against 150 at the typical corner, and the clock report's 0.455 ns against 0.5.
+- Margins left on release 1.1: the clock report's worst arrival 0.462 ns against 0.5 (0.038 ns), the
+  partition's static drop 0.753% against 0.8%, the partition's hold +0.041 ns against the ECO's +0.02 ns.
+- Release 1.0's databases miss on the kit's cell views (partition setup -0.146 ns, flat hold -0.015 ns,
+  clock-pin slew 151.7 ps). They stay buildable as the 1.0 release, and the integration notes send a chip
+  team to 1.1.
+- `make eco-flat-timing` and the other `eco-` checks can run the top's ECO rounds again through their
+  recursive make, although nothing they read has changed. The rounds are deterministic, so the results are
+  the same, but it costs a few minutes and remakes the top's GDS.
 - The design is about 50% above the scope's estimate of 32,000 cells at the smallest accepted MAIN_SLOTS
   (47,993 partition cells from synthesis, 38,222 without buffers), within the locked limits. Each slot slice costs about 7,000
   cells, most of it the colour test's multiplier and the per-slice codeword pipeline.
