@@ -18,12 +18,11 @@ ECO_CHECKS_LIBERTY := $(foreach corner,$(ECO_CHECKS_CORNERS),$(ECO_CORE)/cbe_cor
 ECO_CHECKS_DATABASES := $(ECO_CORE)/final.odb $(ECO_TOP)/final.odb
 ECO_CHECKS_INPUTS := $(ECO_CHECKS_PARASITICS) $(ECO_CHECKS_LIBERTY) $(ECO_CHECKS_DATABASES)
 
-# Only files in the ECO's own folders are prerequisites, so that its rules run first. Inputs from other
-# folders are read as they are, and those under build/ are also kept out of the sessions' prerequisites
-# in the recursive make, so that no rule of the 1.0 flows remakes them.
+# Only files in the ECO's own folders are prerequisites here, so that its rules run first. The recursive
+# make only reads what it times: with the ECO's files as prerequisites there, it ran the top's ECO rounds
+# again although nothing they read had changed.
 ECO_CHECKS_BUILT := $(filter $(ECO_CHECKS_HOME)/core $(ECO_CHECKS_HOME)/top,$(ECO_CORE) $(ECO_TOP))
 eco_checks_needs = $(filter $(addsuffix /%,$(ECO_CHECKS_BUILT)),$(1))
-ECO_CHECKS_READ_ONLY := $(filter build/%,$(filter-out $(call eco_checks_needs,$(ECO_CHECKS_INPUTS)),$(ECO_CHECKS_INPUTS)))
 
 # The recursive make and the variables of flow/sta.mk and flow/sim.mk. The recursive make also reads
 # eco/eco.mk, whose rules write to ECO_CORE and ECO_TOP, so it gets their defaults back: a folder that a
@@ -34,7 +33,7 @@ ECO_CHECKS_STA_VARIABLES := STA=$(ECO_CHECKS_STA) STA_INPUTS=final \
     CORE_DATABASE=$(ECO_CORE)/final.odb TOP_DATABASE=$(ECO_TOP)/final.odb \
     $(foreach corner,$(ECO_CHECKS_CORNERS),CORE_SPEF_$(corner)=$(ECO_CORE)/final_$(corner).spef \
         TOP_SPEF_$(corner)=$(ECO_TOP)/final_$(corner).spef CORE_LIBERTY_$(corner)=$(ECO_CORE)/cbe_core_$(corner).lib) \
-    $(if $(ECO_CHECKS_READ_ONLY),'sta_needs=$$(filter-out $(ECO_CHECKS_READ_ONLY),$$(1))')
+    'sta_needs=$$(filter-out $(ECO_CHECKS_INPUTS),$$(1))'
 ECO_CHECKS_SIM_VARIABLES := SIM=$(ECO_CHECKS_SIM) CORE_NETLIST=$(ECO_CORE)/final.v TOP_NETLIST=$(ECO_TOP)/final.v
 
 .PHONY: eco-checks eco-flat-timing eco-clock-report eco-utilization eco-sim-scan eco-sim-reset eco-sim-power eco-sim-bist

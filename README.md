@@ -147,9 +147,6 @@ the layout pictures without a display.
 - Release 1.0's databases miss on the kit's cell views (partition setup -0.146 ns, flat hold -0.015 ns,
   clock-pin slew 151.7 ps). They stay buildable as the 1.0 release, and the integration notes send a chip
   team to 1.1.
-- `make eco-flat-timing` and the other `eco-` checks can run the top's ECO rounds again through their
-  recursive make, although nothing they read has changed. The rounds are deterministic, so the results are
-  the same, but it costs a few minutes and remakes the top's GDS.
 - The design is about 50% above the scope's estimate of 32,000 cells at the smallest accepted MAIN_SLOTS
   (47,993 partition cells from synthesis, 38,222 without buffers), within the locked limits. Each slot slice costs about 7,000
   cells, most of it the colour test's multiplier and the per-slice codeword pipeline.
