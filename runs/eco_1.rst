@@ -64,11 +64,14 @@ database, the three SPEFs and the kit's views, and repairs in this order.
 
 Two problems came up on the way.
 
-Repair fell back to wire-load models as soon as a net had no wires (``EST-0027``), and then saw no setup miss
-and 472 hold misses that sign-off did not see. Estimates from the incremental global route instead stopped on a
-net whose guides reach one of its two pins (``RSZ-0074``). The rounds now keep the extracted parasitics of
-unchanged nets and estimate the changed ones from placement (``est::set_parasitics_src placement``), and the
-first timing report of each round equals sign-off's to the picosecond (-0.147 ns against -0.1458 ns).
+The first attempt had two faults of its own. It set the shift-mode budget of the read data without the SDC's
+reference pin, which put 472 hold misses of up to -1.378 ns into repair's view, so the round now takes the
+reference pin from ``at_mean_arrival`` as the SDC does. And with no parasitics source, repair printed
+``EST-0027`` (wire-load models) and found no setup miss where the extracted timing read -0.147 ns. Estimates
+from the incremental global route instead stopped on a net whose guides reach one of its two pins
+(``RSZ-0074``). The rounds now keep the extracted parasitics of unchanged nets and estimate the changed ones
+from placement (``est::set_parasitics_src placement``), and the first timing report of each round equals
+sign-off's to a picosecond (-0.147 ns against -0.1458 ns, +0.025 ns hold against +0.0261 ns).
 
 The first development run (without the delay cells) left the partition's output hold at +0.016 ns after round
 1 and +0.014 ns after round 2, while hold repair reported +0.061 ns both times. It had met hold on those ports
@@ -155,6 +158,9 @@ Sign-off runs
    * - ``cbe_top_eco`` on the platform's views
      - SIGNOFF PARTIAL, timing only
      - 8 of 8 timing checks passed, +0.551 ns setup and +0.101 ns hold
+   * - ``cbe_core_eco`` and ``cbe_top_eco``, ``--release``
+     - SIGNOFF PASS, 30 and 32 passed
+     - the release bars with nothing open, ``record`` compared with the rows above
    * - ``cbe_core``, on 1.0 with the shared settings file
      - SIGNOFF PASS, 28 passed
      - the 1.0 configuration after its settings moved to ``signoff/cbe_core.design.toml``
