@@ -168,6 +168,8 @@ Sign-off runs
 What was not run or stays open
 ------------------------------
 
-The gate-level benches (scan flush, reset, BIST, power cycle) passed on the ECO netlists. Their planted
-faults were not run again on them. ``make handoff`` on the ECO databases and the release run from a clean
-checkout are recorded in the README.
+The gate-level benches (scan flush, reset, BIST, power cycle) passed on the ECO netlists. The planted faults
+of the power-cycle and BIST benches were not run again on them, those of flat timing, the scan flush, the
+reset and the hand-off SDC were and failed as they must. ``make signoff`` from a clean checkout passed 12 of its
+13 checks, with only the top's ECO configuration failing ``record`` for want of its row in that commit's
+``runs/signoff.csv``; run again with the row it passed (``runs/excerpts/release_2.txt``, README).

@@ -83,7 +83,23 @@ only sizes and buffers.
 
 ### Release
 
-RELEASE_RUN
+The release run is `make signoff` on a clean checkout with an empty build folder, in a checkout beside the
+lock. `make core top` built the 1.0 layouts from commit `2105a7a`, whose design and flow files are those of
+`0bd5779`, and the checkout then moved to `0bd5779` for `make signoff`, which ran the ECO of both levels and
+the thirteen checks of `scripts/signoff_all.sh` (`runs/excerpts/release_2.txt`).
+
+| Check | Result |
+|---|---|
+| `signoff/cbe_core.toml` and `signoff/cbe_top.toml` on 1.0 | SIGNOFF PASS, 28 and 31 passed, lock compared |
+| `signoff/cbe_core_eco.toml` on the ECO | SIGNOFF PASS, 30 passed |
+| `signoff/cbe_top_eco.toml` on the ECO | SIGNOFF FAIL on `record` alone (31 passed), since `0bd5779` had no row for it in `runs/signoff.csv` yet; run again on the same build at commit `4f47f91`, which has the row, it read SIGNOFF PASS, 32 passed |
+| timing of both ECO databases on the platform's cell views | PASS, 8 timing checks at each level |
+| flat timing, clock report, utilization, scan flush, reset, power cycle, BIST on the ECO | PASS, the figures of the tables above |
+
+The release build's layouts equal those of the build above: both partition DEFs are the same files, and the
+top's differ only in the order of the members of their region groups. On the build above,
+`signoff run signoff/NAME.toml --release` read SIGNOFF PASS for both ECO configurations (30 and 32 checks
+passed) after their `--record` runs.
 
 ### Release 1.0
 
