@@ -8,11 +8,11 @@ SRAMs on the always-on supply, while the datapath sits in a hardened partition o
 switches off between frames. The specification is [doc/specification.rst](doc/specification.rst), and
 every port and register is in [doc/interface.rst](doc/interface.rst).
 
-![Top level after routing](runs/top_route.png)
+![Top level after routing](runs/top_eco.png)
 
-The picture shows the signed-off top: group A macros along the north edge, group B along the south edge, the
-partition in the central band and the east block at the right. The routed partition alone is in
-[runs/core_route.png](runs/core_route.png).
+The picture shows the top of release 1.1 after its ECO: group A macros along the north edge, group B along the
+south edge, the partition in the central band and the east block at the right. The routed 1.0 partition alone
+is in [runs/core_route.png](runs/core_route.png), which the ECO changed only by 108 cells.
 
 ## Status
 
