@@ -186,6 +186,9 @@ endif
 # The same checks on the ECO databases of release 1.1
 -include eco/checks.mk
 
+# Release 1.2, the functional ECO of the memory BIST on the 1.1 top
+-include eco/bist/bist.mk
+
 # Hand-off views of both levels
 # They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.1's, the
 # timing ECO of both levels (eco/eco.mk). With the defaults, make builds the ECO first. Pointed at another

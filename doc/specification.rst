@@ -716,6 +716,88 @@ per macro. ``A_BIST_EN`` is high only while the BIST runs.
 The March takes 5,632 cycles plus a few for the last compare, about 49 us at 115 MHz. Its last element writes
 zeros, so every list is empty afterwards. The results appear in the status word.
 
+Pin registers and compare registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the BIST has two sets of registers that are loaded on the same edge from the same sequencer
+state. The pin registers drive the macros and nothing that decides a comparison. The compare registers drive
+the comparison and no macro pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Register
+     - Set
+     - Drives
+   * - ``bist_enable``
+     - pin
+     - ``A_BIST_EN`` of all ten macros
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - pin
+     - ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` of all ten macros
+   * - ``bist_addr``, ``bist_data``
+     - pin
+     - ``A_BIST_ADDR`` and every bit of ``A_BIST_DIN``
+   * - ``compare_read``
+     - compare
+     - the BIST strobe of the ten capture registers, and ``check_issued``, which two edges later makes the
+       sticky fail bits take the comparators' result
+   * - ``compare_value``
+     - compare
+     - ``expected_issued``, the data that the comparators expect two edges later
+
+``compare_read`` is high in the cycle in which ``bist_ren`` is high, and ``compare_value`` holds the value that a
+read in that cycle must return. So no net between a pin register and a macro's ``A_BIST_EN``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN`` or ``A_BIST_DIN`` pins is part of the compare path, which runs from the compare
+registers through the capture registers' strobe and the expected data to the fail bits.
+
+``compare_read`` is the same function of the sequencer as ``bist_ren``, and synthesis merges two registers with
+equal next values into one. The RTL therefore instantiates it as a kit flip-flop, which synthesis keeps as it
+is. ``compare_value`` needs nothing special, since it holds only the read value while ``bist_data`` also
+carries the write data. Both are scan flops on one of the always-on ``clk`` chains and reset with ``rst_n``
+like the rest of the controller.
+
+What a stuck BIST control does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net of the ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN`` or ``A_BIST_REN`` fan-out held at 0 stops the
+operations of the macros behind it, but no longer the comparisons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Net held at 0
+     - The macros behind it
+     - Their read data
+   * - ``A_BIST_EN``
+     - take their functional pins, whose enables the isolation holds at 0, so they do nothing
+     - the output latch, unchanged for the whole March
+   * - ``A_BIST_MEN``
+     - do nothing
+     - the output latch, unchanged
+   * - ``A_BIST_WEN``
+     - read but never write
+     - the array's contents from before the BIST, the same at every read of a word
+   * - ``A_BIST_REN``
+     - write but never read
+     - the output latch, unchanged
+   * - ``A_BIST_DIN``
+     - write 0 wherever the net reaches
+     - 0 in those bits
+
+The March reads every word with 0 expected (elements 2, 4 and 6) and with 1 expected (elements 3 and 5). Data
+that does not follow the writes therefore differs from the expected value at some read, whatever it is, and
+that macro's fail bit sets. The status names exactly the macros behind the stuck net, and ``bist_pass`` is 0.
+Before release 1.2 the strobe came from the same buffer tree as ``A_BIST_MEN``, so a net of that tree held at 0
+stopped the comparisons too, and the status read a pass for macros that took no operation.
+
+A net held at 1 is a different case. ``A_BIST_EN`` at 1 takes the macro's functional port away, which the
+functional benches see. ``A_BIST_MEN`` at 1 changes nothing, since the macro acts only with a write or read
+enable. ``A_BIST_WEN`` or ``A_BIST_REN`` at 1 makes every read also a write or every write also a read. We do not
+claim these for the BIST.
+
 Resets
 ======
 

@@ -1,4 +1,3 @@
-design = "design.json"
 patience = 4
 
 [[macro]]

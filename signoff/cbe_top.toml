@@ -1,5 +1,6 @@
 # Release 1.0 of the top, on the flow platform's cell views that sign-off takes by default
 include = ["signoff/cbe_top.limits.toml", "signoff/cbe_top.design.toml"]
+design = "design.json"
 
 [files]
 synth = "build/top/synth.v"

@@ -3,6 +3,7 @@
 # judges the 1.0 databases the same way, and with -D cells=$FLOW_HOME/platforms/ihp-sg13g2/lib on the
 # flow platform's views.
 include = ["signoff/cbe_top.limits.toml", "signoff/cbe_top.design.toml"]
+design = "design.json"
 
 [vars]
 layout = "build/eco/top"
