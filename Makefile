@@ -318,10 +318,15 @@ handoff-sdc-broken: $(HANDOFF_CHECK_SCRIPTS) $(HANDOFF_BLOCK)/cbe_top_func.sdc $
 	@cat $(HANDOFF_BROKEN)/cbe_top_func.check
 	@! grep -q FAIL $(HANDOFF_BROKEN)/cbe_top_func.check
 
-# Both levels to GDS and their timing ECO, then sign-off of release 1.0 and 1.1 at each level and our own
-# checks on the ECO. eco also names the ECO's folder, so it is declared phony here too.
-.PHONY: signoff eco
-signoff: core top eco
+# Sign-off
+# make signoff builds releases 1.0, 1.1 and 1.2 and signs off the current release: the partition of 1.1,
+# the top of 1.2 and our own checks on them. signoff-1.1 signs off releases 1.0 and 1.1 at both levels with
+# our checks on 1.1, as before. eco also names the ECO's folder, so it is declared phony here too.
+.PHONY: signoff signoff-1.1 eco
+signoff: core top eco bist
+	eco/bist/signoff.sh
+
+signoff-1.1: core top eco
 	scripts/signoff_all.sh
 
 # Continuous-integration test, as the README gives it

@@ -212,3 +212,51 @@ Three cases are covered only in part. After the first 12 cycles of a handshake o
 reset, which keeps the run short. The resend level that asks the ring for its shadow after ``rst_n`` meets
 ``ring_rst_n`` only when both resets overlap, not at each of its cycles. The partition reset's length is fixed
 by the power controller, so the bench cannot shorten it and only checks that ``tready`` stays low for it.
+
+Release 1.2, the BIST compare path
+==================================
+
+Release 1.2 takes the BIST's compare strobe, the capture registers' BIST strobe and the expected data from
+registers that drive no macro pin (Power-down and BIST in the specification). Before the RTL and the layout
+changed, one reviewer who had no part in the change got the requirements, the specification and the change,
+worked cases through the patched RTL with the kit's SRAM model, and reported four faults, CR-1 to CR-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The compare strobe is a buffer tree of its own. Held at 0 at its root, or on its branch to
+       ``check_issued``, it stops every comparison while the macros run the whole March, and the status
+       reads a pass, even with bit 17 of macro A2's read data held at 0.
+     - medium
+     - ``compare_count`` counts the reads that reach the fail bits, and ``bist_pass`` also needs all 2,560 of
+       them. A broken strobe then reads as a failed BIST.
+     - bench, bist run (the count must match for the pass it expects); ``make bist-faults``, strobe root
+   * - CR-2
+     - The pin register ``bist_ren`` and the compare register ``compare_read`` share their next-value net. Held
+       at 0, no macro reads and no comparison happens, and the status read a pass.
+     - low
+     - The comparison count of CR-1 fails this case too. The specification says that both sets share the
+       sequencer's decode, which ends at scan flops.
+     - as CR-1
+   * - CR-3
+     - The kit's SRAM model starts with its output latch and array unknown. A macro that takes no operation
+       returns unknown data, so its fail bit and ``bist_pass`` read X in simulation and the bench cannot show
+       the failing status that silicon gives.
+     - low
+     - The gate-level BIST bench of 1.2 gives every macro model's latch and array a known value at time 0, as
+       silicon holds some value. The March reads every word expecting both 0 and 1, so the value chosen
+       cannot hide a stuck control.
+     - ``make bist-faults``
+   * - CR-4
+     - The two always-on ``clk`` chains gain the new registers, so the chain lengths in the specification's
+       Test section no longer hold.
+     - low
+     - The lengths are taken again from the scan flush of the 1.2 netlists.
+     - ``make bist-sim-scan``

@@ -386,7 +386,7 @@ Status word
      - a BIST has ended since ``rst_n``, cleared when the next one starts
    * - 3
      - ``bist_pass``
-     - ``bist_done`` and no fail bit set
+     - ``bist_done``, no fail bit set and every read of the March compared
    * - 7:4
      - ``bist_fail``
      - sticky fail bits of the last BIST for codeword macros A0 to A3, A0 in bit 4

@@ -746,17 +746,26 @@ the comparison and no macro pin.
    * - ``compare_value``
      - compare
      - ``expected_issued``, the data that the comparators expect two edges later
+   * - ``compare_count``
+     - compare
+     - counts the reads that reached the fail bits, 12 bits, cleared when a BIST starts
 
 ``compare_read`` is high in the cycle in which ``bist_ren`` is high, and ``compare_value`` holds the value that a
 read in that cycle must return. So no net between a pin register and a macro's ``A_BIST_EN``, ``A_BIST_MEN``,
 ``A_BIST_WEN``, ``A_BIST_REN`` or ``A_BIST_DIN`` pins is part of the compare path, which runs from the compare
 registers through the capture registers' strobe and the expected data to the fail bits.
 
+The compare path has a strobe tree of its own, which can break too. A stuck strobe would leave the fail bits
+clear, so ``bist_pass`` also needs ``compare_count`` at 2,560, the March's five reads of each of the 512
+words. A broken strobe therefore reads as a failed BIST with no fail bit set, and a strobe branch that misses
+one capture register leaves that register's data unchanged, which sets its macro's fail bit. The two sets
+share the sequencer and the decode of their next values, which end at scan flops and so are covered by scan.
+
 ``compare_read`` is the same function of the sequencer as ``bist_ren``, and synthesis merges two registers with
 equal next values into one. The RTL therefore instantiates it as a kit flip-flop, which synthesis keeps as it
-is. ``compare_value`` needs nothing special, since it holds only the read value while ``bist_data`` also
-carries the write data. Both are scan flops on one of the always-on ``clk`` chains and reset with ``rst_n``
-like the rest of the controller.
+is. ``compare_value`` and ``compare_count`` need nothing special, since no pin register has their next values.
+All of them are scan flops on the always-on ``clk`` chains and reset with ``rst_n`` like the rest of the
+controller.
 
 What a stuck BIST control does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

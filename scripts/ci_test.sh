@@ -38,8 +38,10 @@ step_fails() {
 }
 
 step model python3 -m unittest model.test_model
-step configurations bash -c 'for level in cbe_core cbe_top cbe_core_eco cbe_top_eco; do signoff validate signoff/$level.toml || exit 1; done'
+step bist-source make bist-source
+step configurations bash -c 'for level in cbe_core cbe_top cbe_core_eco cbe_top_eco cbe_top_bist; do signoff validate signoff/$level.toml || exit 1; done'
 step signoff-function signoff run signoff/cbe_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top
+step signoff-function-bist signoff run signoff/cbe_top_bist.toml --only lock,design,bench,mutants --out build/ci/signoff-top-bist
 step flow-core make ci-flow
 step early-core signoff run signoff/cbe_core.toml --early build/core/4_1_global_place.odb
 step synth-top make top-synth

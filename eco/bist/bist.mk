@@ -16,7 +16,12 @@ $(BIST_SOURCE)/design.json: eco/bist/source.sh $(BIST_PATCHES) $(BIST_ORIGINALS)
 bist-source: $(BIST_SOURCE)/design.json
 
 # Synthesis of the patched top, with release 1.0's script
-$(BIST)/synth/synth.v: flow/top/synth.tcl $(BIST_SOURCE)/design.json
+# It follows the content of the patched RTL alone, so that a new bench patch leaves the layout alone.
+$(BIST)/synth/rtl.sha256: $(BIST_SOURCE)/design.json
+	@mkdir -p $(dir $@)
+	@cat $(BIST_SOURCE)/rtl/*.sv | sha256sum | cmp -s - $@ || cat $(BIST_SOURCE)/rtl/*.sv | sha256sum > $@
+
+$(BIST)/synth/synth.v: flow/top/synth.tcl $(BIST)/synth/rtl.sha256
 	$(call run,bist synth,env TOP_RTL=$(BIST_SOURCE)/rtl TOP_BUILD=$(BIST)/synth $(YOSYS) -l $(BIST)/synth/logs/synth.log -c $<,$(BIST)/synth/logs/synth.out,$(BIST)/runtime.txt)
 
 .PHONY: bist-synth
@@ -24,3 +29,68 @@ bist-synth: $(BIST)/synth/synth.v
 
 clean::
 	rm -rf $(BIST)
+
+# Cones of the changed registers
+BIST_TOP := $(BIST)/top
+BIST_START := $(ECO)/top
+$(BIST_TOP)/cones.tcl: eco/bist/cones.py eco/bist/changed_registers.txt $(BIST)/synth/synth.v
+	@mkdir -p $(dir $@)
+	python3 $< $(BIST)/synth/synth.v eco/bist/changed_registers.txt $@
+
+# Patch on the routed 1.1 top
+# The partition and its views are release 1.1's, as is the top's start database.
+BIST_TOP_ENV := env TOP_BUILD=$(BIST_TOP) CORE_VIEWS=$(ECO_CORE)
+BIST_PATCH_INPUTS := eco/bist/patch.tcl eco/bist/new_registers.txt eco/common.tcl flow/core/keep_tree.tcl \
+    flow/top/setup.tcl flow/top/rc.tcl flow/top/crossings.tcl $(BIST_TOP)/cones.tcl $(BIST_START)/final.odb $(ECO_CORE_VIEWS)
+$(BIST_TOP)/patched.odb: $(BIST_PATCH_INPUTS)
+	$(call run,bist top patch,$(BIST_TOP_ENV) BIST_START=$(BIST_START)/final.odb BIST_CONES=$(BIST_TOP)/cones.tcl \
+	    BIST_REGISTERS=eco/bist/new_registers.txt BIST_OUT=$@ $(ROUTE_OPENROAD) $<,$(BIST_TOP)/logs/patch.log,$(BIST_TOP)/runtime.txt)
+
+BIST_PATCHED_SPEF := $(foreach corner,$(ECO_CORNERS),$(BIST_TOP)/patched_$(corner).spef)
+$(BIST_PATCHED_SPEF) &: eco/extract.tcl flow/top/views.tcl $(BIST_TOP)/patched.odb
+	$(call run,bist top patch extraction,env ECO_DB=$(BIST_TOP)/patched.odb ECO_SPEF=$(BIST_TOP)/patched $(ECO_EXTRACT),$(BIST_TOP)/logs/patched_extract.log,$(BIST_TOP)/runtime.txt)
+
+# Repair rounds, as in release 1.1
+$(BIST_TOP)/eco.odb: $(ECO_TOP_SCRIPTS) $(BIST_TOP)/patched.odb $(BIST_PATCHED_SPEF) $(ECO_CORE_VIEWS)
+	$(call eco_rounds,bist top,$(BIST_TOP),$(BIST_TOP)/patched.odb,$(BIST_TOP)/patched,eco/top_round.tcl,$(BIST_TOP_ENV))
+
+# Final database, DEF, netlist and parasitics, and the timing they give
+BIST_TOP_FINAL_SPEF := $(foreach corner,$(ECO_CORNERS),$(BIST_TOP)/final_$(corner).spef)
+$(BIST_TOP)/final.odb $(BIST_TOP)/final.def $(BIST_TOP)/final.v $(BIST_TOP_FINAL_SPEF) &: eco/top_final.tcl flow/top/views.tcl $(BIST_TOP)/eco.odb
+	$(call run,bist top final,$(BIST_TOP_ENV) ECO_DB=$(BIST_TOP)/eco.odb $(OPENROAD) $<,$(BIST_TOP)/logs/final.log,$(BIST_TOP)/runtime.txt)
+
+$(BIST_TOP)/reports/round_final_before.txt: $(ECO_TOP_SCRIPTS) $(BIST_TOP)/final.odb $(BIST_TOP_FINAL_SPEF) $(ECO_CORE_VIEWS)
+	@rm -f $@
+	$(call run,bist top timing,$(BIST_TOP_ENV) ECO_ROUND=final ECO_DB=$(BIST_TOP)/final.odb ECO_SPEF=$(BIST_TOP)/final \
+	    ECO_REPORTS=$(BIST_TOP)/reports $(OPENROAD) eco/top_round.tcl,$(BIST_TOP)/logs/timing.log,$(BIST_TOP)/runtime.txt)
+	@head -5 $@
+
+$(BIST_TOP)/reports/pins.txt: scripts/check_pins.py $(BIST_TOP)/final.def
+	@mkdir -p $(dir $@)
+	python3 $< $(BIST_TOP)/final.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@; cat $@
+
+$(BIST_TOP)/final.gds: flow/common/stream.py $(BIST_TOP)/final.def $(ECO_TOP_MACRO_LEFS) $(ECO_TOP_MACRO_GDS)
+	$(call run,bist top gds,klayout -b -r $< -rd design=cbe_top -rd def_file=$(BIST_TOP)/final.def \
+	    -rd tech_lef=$(PLATFORM)/lef/sg13g2_tech.lef \
+	    -rd lefs="$(PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_TOP_MACRO_LEFS)" \
+	    -rd gds_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ECO_TOP_MACRO_GDS)" \
+	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd empty_cells="" \
+	    -rd allow_empty='RM_IHPSG13_1P_BITKIT_.*' -rd gds_file=$@,$(BIST_TOP)/logs/gds.log,$(BIST_TOP)/runtime.txt)
+
+$(BIST_TOP)/reports/final.png: flow/top/layout_image.py $(BIST_TOP)/final.def $(ECO_TOP_MACRO_LEFS)
+	$(call run,bist top image,klayout -zz -r $< -rd def=$(BIST_TOP)/final.def \
+	    -rd lefs="$(abspath $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_TOP_MACRO_LEFS))" \
+	    -rd image=$@,$(BIST_TOP)/logs/image.log,$(BIST_TOP)/runtime.txt)
+
+.PHONY: bist bist-top
+bist: bist-top
+bist-top: $(BIST_TOP)/reports/pins.txt $(BIST_TOP)/final.gds $(BIST_TOP)/reports/round_final_before.txt \
+    $(BIST_TOP)/reports/final.png
+
+# Our own checks on the 1.2 top and the 1.1 partition
+# They are eco/checks.mk's, with the top's files and the results' folder swapped for ours.
+BIST_STA_VARIABLES := $(subst $(ECO_CHECKS_STA),$(BIST)/sta,$(subst $(ECO_TOP)/,$(BIST_TOP)/,$(ECO_CHECKS_STA_VARIABLES)))
+.PHONY: bist-flat-timing bist-clock-report bist-utilization
+bist-flat-timing bist-clock-report bist-utilization: bist-%:
+	+$(ECO_CHECKS_MAKE) $* $(BIST_STA_VARIABLES)

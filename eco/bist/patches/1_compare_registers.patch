@@ -1,16 +1,17 @@
 --- a/rtl/cbe_mbist.sv
 +++ b/rtl/cbe_mbist.sv
-@@ -2,7 +2,8 @@
+@@ -2,7 +2,9 @@
  // {up w0} {up r0,w1} {up r1,w0} {down r0,w1} {down r1,w0} {down r0,w0}, one operation a cycle on the
  // same address in all macros, with all-zero or all-one data. Each read is compared at the capture
  // register two cycles after it issues, and a mismatch sets that macro's sticky fail bit. A_BIST_EN
 -// changes only with idle cycles on both sides of it, as the SRAM requires.
 +// changes only with idle cycles on both sides of it, as the SRAM requires. The comparison takes its
-+// strobe and expected data from registers of its own, so that a stuck macro control cannot stop it.
++// strobe and expected data from registers of its own, so that a stuck macro control cannot stop it, and
++// the BIST passes only if every one of the March's reads reached the fail bits.
  
  module cbe_mbist
    import cbe_pkg::*;
-@@ -20,6 +21,7 @@
+@@ -20,6 +22,7 @@
    output logic                             bist_ren,
    output logic [WORD_BITS-1:0]             bist_addr,
    output logic                             bist_data,
@@ -18,7 +19,16 @@
    input  logic [SLOTS*CODEWORD_BITS-1:0]   code_a_data,
    input  logic [SLOTS*CODEWORD_BITS-1:0]   code_b_data,
    input  logic [COUNT_WORD_BITS-1:0]       count_a_data,
-@@ -49,6 +51,8 @@
+@@ -28,6 +31,8 @@
+ 
+   localparam int MACROS = 2 * SLOTS + 2;
+   localparam int LAST_ELEMENT = 5;
++  localparam int COMPARES = 5 * (1 << WORD_BITS);
++  localparam int COMPARE_COUNT_BITS = $clog2(COMPARES + 1);
+ 
+   typedef enum logic [1:0] {
+     IDLE,
+@@ -49,6 +54,8 @@
    logic last_op_of_address;
    logic last_address;
  
@@ -27,7 +37,15 @@
    logic check_issued;
    logic check_captured;
    logic expected_issued;
-@@ -147,6 +151,26 @@
+@@ -56,6 +63,7 @@
+   logic [CODEWORD_BITS-1:0] expected_code;
+   logic [COUNT_WORD_BITS-1:0] expected_count;
+   logic [MACROS-1:0] mismatch;
++  logic [COMPARE_COUNT_BITS-1:0] compare_count;
+ 
+   // Current operation
+   assign descending = element >= 3'd3;
+@@ -147,6 +155,26 @@
      end
    end
  
@@ -54,7 +72,7 @@
    // Expected data, aligned with the capture register
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -155,9 +179,9 @@
+@@ -155,9 +183,9 @@
        expected_issued <= 1'b0;
        expected_captured <= 1'b0;
      end else begin
@@ -66,6 +84,26 @@
        expected_captured <= expected_issued;
      end
    end
+@@ -185,6 +213,18 @@
+     end
+   end
+ 
+-  assign pass = done && (fail == '0);
++  // Comparisons made
++  // A stuck compare strobe would leave the fail bits clear, so the count of comparisons must also match.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      compare_count <= '0;
++    end else if (state == IDLE && start) begin
++      compare_count <= '0;
++    end else if (check_captured) begin
++      compare_count <= compare_count + 1'b1;
++    end
++  end
++
++  assign pass = done && (fail == '0) && (compare_count == COMPARE_COUNT_BITS'(COMPARES));
+ 
+ endmodule
 --- a/rtl/cbe_top.sv
 +++ b/rtl/cbe_top.sv
 @@ -419,7 +419,7 @@
