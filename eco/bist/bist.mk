@@ -94,3 +94,28 @@ BIST_STA_VARIABLES := $(subst $(ECO_CHECKS_STA),$(BIST)/sta,$(subst $(ECO_TOP)/,
 .PHONY: bist-flat-timing bist-clock-report bist-utilization
 bist-flat-timing bist-clock-report bist-utilization: bist-%:
 	+$(ECO_CHECKS_MAKE) $* $(BIST_STA_VARIABLES)
+
+# Proofs for two mutant survivors that no port can show
+# Each proof runs with covers that show the states it rules out are near ones the design does reach. sby
+# runs in eco/bist/proofs, since it finds the files of its [files] section from the folder it runs in.
+BIST_PROOF_RUNS := $(foreach proof,queue_hold capture_gate,$(foreach task,prove cover,$(BIST)/proofs/$(proof)_$(task)/status))
+$(BIST)/proofs/%/status: eco/bist/proofs/*.sby eco/bist/proofs/*.sv $(BIST_SOURCE)/design.json
+	@mkdir -p $(BIST)/proofs
+	@echo "bist proof $*"
+	@cd eco/bist/proofs && timeout 1800 sby -f -d $(abspath $(BIST)/proofs/$*) $(subst _prove,,$(subst _cover,,$*)).sby \
+	    $(lastword $(subst _, ,$*)) > $(abspath $(BIST)/proofs/$*.log) 2>&1 || { tail -5 $(abspath $(BIST)/proofs/$*.log); exit 1; }
+	@grep 'DONE (PASS' $(BIST)/proofs/$*.log
+
+.PHONY: bist-proofs
+bist-proofs: $(BIST_PROOF_RUNS)
+
+# Bad input, expected to fail: the hold proof's property on the input stage with the mutant that the bench
+# now catches, found by a bounded run
+.PHONY: bist-proofs-broken
+bist-proofs-broken: eco/bist/proofs/queue_hold_broken.sby eco/bist/proofs/ready_first_broken.patch
+	@mkdir -p $(BIST)/proofs/broken
+	@cp rtl/cbe_input.sv $(BIST)/proofs/broken/cbe_input.sv
+	@sed 1d eco/bist/proofs/ready_first_broken.patch | patch -s -d $(BIST)/proofs/broken -p2
+	@cd eco/bist/proofs && timeout 1800 sby -f -d $(abspath $(BIST)/proofs/queue_hold_broken) queue_hold_broken.sby prove \
+	    > $(abspath $(BIST)/proofs/queue_hold_broken.log) 2>&1; grep 'DONE' $(abspath $(BIST)/proofs/queue_hold_broken.log)
+	@grep -q 'DONE (FAIL' $(BIST)/proofs/queue_hold_broken.log

@@ -46,16 +46,39 @@ proc touch {net} {
     if {$net ne "NULL"} { dict set touched [$net getName] $net }
 }
 
+# odb refuses to change the pins of a kept net (ODB-0373), so its keep is lifted for the change.
+proc with_nets_free {nets body} {
+    set kept {}
+    foreach net $nets {
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept [$net getName]
+        }
+    }
+    uplevel 1 $body
+    foreach name $kept {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} { $net setDoNotTouch 1 }
+    }
+}
+
+proc attach {iterm net} {
+    with_nets_free [list $net] { $iterm connect $net }
+    touch $net
+}
+
 proc reconnect {iterm net} {
-    touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
+    set old [$iterm getNet]
+    touch $old
+    with_nets_free [list $old $net] {
+        $iterm disconnect
+        $iterm connect $net
+    }
     touch $net
 }
 
 set before [cell_snapshot]
 remove_fillers
-keep_clock_nets
 global_route -start_incremental
 
 # Old cones
@@ -116,8 +139,7 @@ foreach name $changed_registers {
     set master [$neighbour getMaster]
     set register [odb::dbInst_create $block $master $name]
     foreach pin {RESET_B SCE} {
-        [$register findITerm $pin] connect [output_net $neighbour $pin]
-        touch [output_net $neighbour $pin]
+        attach [$register findITerm $pin] [output_net $neighbour $pin]
     }
     [$register findITerm Q] connect [odb::dbNet_create $block ${name}_output]
     lassign [$neighbour getLocation] x y
@@ -154,8 +176,7 @@ proc bist_cone_cell {name master connections} {
     global block db new_cells
     set inst [odb::dbInst_create $block [$db findMaster $master] "bist_eco_[llength $new_cells]"]
     foreach {pin reference} $connections {
-        [$inst findITerm $pin] connect [net_of $reference]
-        touch [net_of $reference]
+        attach [$inst findITerm $pin] [net_of $reference]
     }
     set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
     [$inst findITerm $output] connect [net_of [list cone $name]]
@@ -195,12 +216,14 @@ while {$sweeping} {
             touch $net
             if {[$iterm isOutputSignal]} {
                 foreach load [$net getITerms] {
-                    if {[$load getInst] ne $inst} { lappend removed [[$load getInst] getName]; odb::dbInst_destroy [$load getInst] }
+                    if {[$load getInst] eq $inst} continue
+                    lappend removed [[$load getInst] getName]
+                    with_nets_free [list $net] { odb::dbInst_destroy [$load getInst] }
                 }
             }
         }
         lappend removed $name
-        odb::dbInst_destroy $inst
+        with_nets_free [lmap iterm [$inst getITerms] { $iterm getNet }] { odb::dbInst_destroy $inst }
         dict unset candidates $name
         set sweeping 1
     }
@@ -298,8 +321,7 @@ foreach register $new_registers {
     }
     if {$best eq ""} { error "no clk leaf with room for [$register getName]" }
     lassign $best net sinks
-    [$register findITerm CLK] connect $net
-    touch $net
+    attach [$register findITerm CLK] $net
     set leaves [lmap leaf $leaves { expr {[lindex $leaf 0] eq $net ? [list $net [expr {$sinks + 1}]] : $leaf} }]
     note "clock: [$register getName] on leaf [$net getName] ([expr {$sinks + 1}] registers, driver\
         [expr {$best_distance / $dbu}] um away)"
@@ -329,12 +351,12 @@ foreach register $new_registers {
     }
     if {$best eq ""} { error "no chain position for [$register getName]" }
     lassign $best previous next
-    [$register findITerm SCD] connect [[$previous findITerm Q] getNet]
-    touch [[$previous findITerm Q] getNet]
+    attach [$register findITerm SCD] [[$previous findITerm Q] getNet]
     reconnect $next [[$register findITerm Q] getNet]
     note "scan: [$previous getName] -> [$register getName] -> [[$next getInst] getName]"
 }
 
+keep_clock_nets
 legalize_changed $before
 
 # Partition crossings
