@@ -33,9 +33,10 @@ clean::
 # Cones of the changed registers
 BIST_TOP := $(BIST)/top
 BIST_START := $(ECO)/top
-$(BIST_TOP)/cones.tcl: eco/bist/cones.py eco/bist/changed_registers.txt $(BIST)/synth/synth.v
+# Registers without an RTL name are found in release 1.0's synthesis, from which the database comes.
+$(BIST_TOP)/cones.tcl: eco/bist/cones.py eco/bist/changed_registers.txt $(BIST)/synth/synth.v $(TOP)/synth.v
 	@mkdir -p $(dir $@)
-	python3 $< $(BIST)/synth/synth.v eco/bist/changed_registers.txt $@
+	python3 $< $(BIST)/synth/synth.v eco/bist/changed_registers.txt $@ --reference $(TOP)/synth.v
 
 # Patch on the routed 1.1 top
 # The partition and its views are release 1.1's, as is the top's start database.

@@ -11,6 +11,7 @@ import argparse
 import re
 import sys
 
+RENAMED = {}
 SEQUENTIAL = re.compile(r"sg13g2_(s?df\w*|dl\w*|slgcp\w*|lgcp\w*)")
 MACRO = re.compile(r"RM_IHPSG13_\w+|cbe_core")
 INPUT_PINS = {"A", "B", "C", "D", "A1", "A2", "A3", "B1", "B2", "C1", "D_N", "A_N", "B_N", "C_N", "S", "A0",
@@ -70,6 +71,47 @@ def boundary(cells, name):
     return bool(SEQUENTIAL.fullmatch(master) or MACRO.fullmatch(master) or "_sg13g2_" not in name)
 
 
+# Registers that synthesis names after the gates around them, for want of an RTL name, get another name in
+# each synthesis. Such a register is found in the reference netlist, from which the database was built, as
+# the one register whose fan-in reaches the same registers and ports. Sign-off's equivalence check then
+# proves each pairing.
+def fanin(cells, drivers, net, depth=6):
+    key = net_key(net)
+    if key is None or key not in drivers:
+        return set()
+    instance, pin = drivers[key]
+    if instance == "":
+        return {("port", key)}
+    if boundary(cells, instance):
+        return {instance}
+    if depth == 0:
+        return set()
+    found = set()
+    for input_pin, input_net in cells[instance][1].items():
+        if input_pin in INPUT_PINS:
+            found |= fanin(cells, drivers, input_net, depth - 1)
+    return found
+
+
+def signature(cells, drivers, name):
+    return frozenset("itself" if other == name else other for other in fanin(cells, drivers, cells[name][1]["D"]))
+
+
+def rename_unstable(cells, drivers, reference_path):
+    reference_cells, reference_drivers = parse(reference_path)
+    names = {}
+    for name, (master, pins) in cells.items():
+        if not SEQUENTIAL.fullmatch(master) or "D" not in pins or name in reference_cells or "_sg13g2_" not in name:
+            continue
+        wanted = signature(cells, drivers, name)
+        matches = [other for other, (other_master, other_pins) in reference_cells.items()
+                   if SEQUENTIAL.fullmatch(other_master) and "D" in other_pins and other not in cells
+                   and signature(reference_cells, reference_drivers, other) == wanted]
+        if len(matches) == 1:
+            names[name] = matches[0]
+    return names
+
+
 def reference(net, cells, drivers, cone, order):
     constant = re.fullmatch(r"1'b([01])", net.strip())
     if constant:
@@ -81,7 +123,7 @@ def reference(net, cells, drivers, cone, order):
     if instance == "":
         return f"port {{{key}}}"
     if boundary(cells, instance):
-        return f"pin {{{instance}}} {pin}"
+        return f"pin {{{RENAMED.get(instance, instance)}}} {pin}"
     if instance not in cone:
         cone.add(instance)
         master, pins = cells[instance]
@@ -97,15 +139,20 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("registers")
     parser.add_argument("output")
+    parser.add_argument("--reference", help="the netlist that the database was built from")
     arguments = parser.parse_args()
 
     cells, drivers = parse(arguments.netlist)
+    lines = [f"# Written by eco/bist/cones.py from {arguments.netlist}"]
+    if arguments.reference:
+        RENAMED.update(rename_unstable(cells, drivers, arguments.reference))
+        for name, other in sorted(RENAMED.items()):
+            lines.append(f"# {name} is {other} of {arguments.reference}")
     registers = [line.split()[0] for line in open(arguments.registers)
                  if line.strip() and not line.startswith("#")]
 
     cone = set()
     order = []
-    lines = [f"# Written by eco/bist/cones.py from {arguments.netlist}"]
     register_lines = []
     for register in registers:
         if register not in cells:
@@ -126,7 +173,7 @@ def main():
     lines += register_lines
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"{len(registers)} registers, {len(order)} cone cells")
+    print(f"{len(registers)} registers, {len(order)} cone cells, {len(RENAMED)} registers paired by their fan-in")
 
 
 if __name__ == "__main__":

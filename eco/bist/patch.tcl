@@ -22,8 +22,13 @@ proc note {text} {
     puts $log $text
 }
 
+# The database keeps a bus bit's brackets escaped in instance names, where synthesis writes them plain.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc instance {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst [db_name $name]]
     if {$inst eq "NULL"} { error "no instance $name in the start database" }
     return $inst
 }
@@ -95,7 +100,7 @@ close $channel
 set candidates {}
 set frontier {}
 foreach name $changed_registers {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst ne "NULL"} { lappend frontier [[$inst findITerm D] getNet] }
 }
 while {[llength $frontier]} {
@@ -126,7 +131,7 @@ close $channel
 
 set new_registers {}
 foreach name $changed_registers {
-    if {[$block findInst $name] ne "NULL"} continue
+    if {[$block findInst [db_name $name]] ne "NULL"} continue
     set neighbour_name ""
     foreach {pattern candidate} $patterns {
         if {[string match $pattern $name]} {
@@ -137,11 +142,11 @@ foreach name $changed_registers {
     if {$neighbour_name eq ""} { error "new register $name has no neighbour in $::env(BIST_REGISTERS)" }
     set neighbour [instance $neighbour_name]
     set master [$neighbour getMaster]
-    set register [odb::dbInst_create $block $master $name]
+    set register [odb::dbInst_create $block $master [db_name $name]]
     foreach pin {RESET_B SCE} {
         attach [$register findITerm $pin] [output_net $neighbour $pin]
     }
-    [$register findITerm Q] connect [odb::dbNet_create $block ${name}_output]
+    [$register findITerm Q] connect [odb::dbNet_create $block [db_name ${name}_output]]
     lassign [$neighbour getLocation] x y
     $register setLocation $x $y
     $register setPlacementStatus PLACED
@@ -233,20 +238,23 @@ foreach name [dict keys $touched] {
     if {$net eq "NULL"} { dict unset touched $name; continue }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         dict unset touched $name
+        $net setDoNotTouch 0
         odb::dbNet_destroy $net
     }
 }
 note "swept: [llength $removed] cells: [lsort $removed]"
 
 # Placement
-# A new cell goes to the middle of the cells it connects to that are already placed, twice over so that
-# cells of one cone pull on each other, and then legalises with every other cell locked.
-proc centre {inst exclude} {
+# A new cone cell goes to the middle of the placed cells that it drives, so that each cone gathers next to
+# the register it feeds, and to the middle of everything it connects to where none of its loads is placed
+# yet. Loads come before their drivers, and everything is legalised with every other cell locked.
+proc centre {inst exclude loads_only} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$loads_only && ![$iterm isOutputSignal]} continue
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst || [[$other getInst] getName] in $exclude} continue
             lassign [$other getAvgXY] - x y
@@ -260,9 +268,10 @@ proc centre {inst exclude} {
 }
 
 set unplaced [lmap inst $new_cells { $inst getName }]
-foreach pass {1 2} {
-    foreach inst $new_cells {
-        set place [centre $inst $unplaced]
+foreach loads_only {1 0} {
+    foreach inst [lreverse $new_cells] {
+        if {[$inst getName] ni $unplaced} continue
+        set place [centre $inst $unplaced $loads_only]
         if {$place eq ""} continue
         $inst setLocation {*}$place
         $inst setPlacementStatus PLACED
@@ -272,12 +281,14 @@ foreach pass {1 2} {
 if {[llength $unplaced]} { error "cells with nothing placed to go by: $unplaced" }
 
 # Clock leaves
-# Each new register joins the nearest leaf net of the clk tree that drives fewer registers than the
-# Liberty's fanout limit of 8.
+# Each new register joins the nearest leaf net of the clk register tree that drives fewer registers than
+# the Liberty's fanout limit of 8. The SRAM tree and the delayed leaves of the status registers carry
+# skews of their own, so only the tree builder's register leaves serve.
 proc clock_leaves {} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        if {![string match clknet_leaf_* [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         set sinks 0
@@ -360,7 +371,8 @@ keep_clock_nets
 legalize_changed $before
 
 # Partition crossings
-# Only the new nets may get a crossing pair. Every other net is kept while cross_partition runs.
+# Only nets with a new cell on them may get a crossing pair. Every other net is kept while cross_partition
+# runs.
 set kept {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
@@ -400,6 +412,19 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     detailed_route -output_drc $reports/patch_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/patch_antennas.txt
+
+# The repair rounds take every antenna diode off its net while they repair, which odb refuses on a kept
+# net (ODB-0372). A new crossing net with a diode is therefore left unkept, and repair may size it.
+foreach net [$block getNets] {
+    if {![string match bist_crossing_* [$net getName]] || ![$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            $net setDoNotTouch 0
+            note "crossing net [$net getName] has a diode and is no longer kept"
+            break
+        }
+    }
+}
 if {[reroute_open_ports $reports bist_patch] > 0 && [reroute_open_ports $reports bist_patch_again] > 0} {
     error "ports still open after a second reroute"
 }
