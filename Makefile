@@ -188,6 +188,7 @@ endif
 
 # Release 1.2, the functional ECO of the memory BIST on the 1.1 top
 -include eco/bist/bist.mk
+-include eco/bist/sim.mk
 
 # Hand-off views of both levels
 # They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.1's, the

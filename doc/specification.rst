@@ -799,6 +799,10 @@ operations of the macros behind it, but no longer the comparisons.
 The March reads every word with 0 expected (elements 2, 4 and 6) and with 1 expected (elements 3 and 5). Data
 that does not follow the writes therefore differs from the expected value at some read, whatever it is, and
 that macro's fail bit sets. The status names exactly the macros behind the stuck net, and ``bist_pass`` is 0.
+One kind of net names more. ``bist_enable`` holds itself through its own next-value logic, and in the routed
+top that logic takes the register's output from one branch of the ``A_BIST_EN`` tree. Held at 0 there, the
+branch also drops ``bist_enable`` one cycle after the March starts, so no macro takes an operation and the
+status names all ten. The BIST still fails, as it must.
 Before release 1.2 the strobe came from the same buffer tree as ``A_BIST_MEN``, so a net of that tree held at 0
 stopped the comparisons too, and the status read a pass for macros that took no operation.
 
