@@ -191,13 +191,13 @@ endif
 -include eco/bist/sim.mk
 
 # Hand-off views of both levels
-# They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.1's, the
-# timing ECO of both levels (eco/eco.mk). With the defaults, make builds the ECO first. Pointed at another
-# build's results, it only reads them. HANDOFF_CORE=build/core HANDOFF_TOP=build/top gives release 1.0's,
-# built first as before.
+# They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.2's, the
+# partition of 1.1's timing ECO (eco/eco.mk) and the top of 1.2's BIST ECO (eco/bist/bist.mk). With the
+# defaults, make builds them first. Pointed at another build's results, it only reads them.
+# HANDOFF_TOP=build/eco/top gives release 1.1's, and HANDOFF_CORE=build/core HANDOFF_TOP=build/top 1.0's.
 HANDOFF := build/handoff
 HANDOFF_CORE ?= build/eco/core
-HANDOFF_TOP ?= build/eco/top
+HANDOFF_TOP ?= build/bist/top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports

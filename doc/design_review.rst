@@ -237,14 +237,15 @@ worked cases through the patched RTL with the kit's SRAM model, and reported fou
      - medium
      - ``compare_count`` counts the reads that reach the fail bits, and ``bist_pass`` also needs all 2,560 of
        them. A broken strobe then reads as a failed BIST.
-     - bench, bist run (the count must match for the pass it expects); ``make bist-faults``, strobe root
+     - bench, bist run, whose expected pass now needs the count; the stuck strobe itself was not planted
+       on the netlist
    * - CR-2
      - The pin register ``bist_ren`` and the compare register ``compare_read`` share their next-value net. Held
        at 0, no macro reads and no comparison happens, and the status read a pass.
      - low
      - The comparison count of CR-1 fails this case too. The specification says that both sets share the
        sequencer's decode, which ends at scan flops.
-     - as CR-1
+     - as CR-1, not planted either
    * - CR-3
      - The kit's SRAM model starts with its output latch and array unknown. A macro that takes no operation
        returns unknown data, so its fail bit and ``bist_pass`` read X in simulation and the bench cannot show
@@ -253,7 +254,7 @@ worked cases through the patched RTL with the kit's SRAM model, and reported fou
      - The gate-level BIST bench of 1.2 gives every macro model's latch and array a known value at time 0, as
        silicon holds some value. The March reads every word expecting both 0 and 1, so the value chosen
        cannot hide a stuck control.
-     - ``make bist-faults``
+     - ``make bist-faults``, where every net held at 0 reads known fail bits
    * - CR-4
      - The two always-on ``clk`` chains gain the new registers, so the chain lengths in the specification's
        Test section no longer hold.

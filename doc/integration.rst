@@ -11,12 +11,34 @@ These notes give what the chip needs from us and what we need from the chip.
 Where the figures come from
 ===========================
 
-Every figure here comes from release 1.1, the timing ECO of both levels on the routed databases of release
-1.0, on the 4,103.04 x 1,028.16 um outline. The ECO only sized cells and added buffers, so ports, pins, pin
-order and outline are those of 1.0, and sign-off compared them. Its sign-off runs ``cbe_core_eco`` run 2 and
-``cbe_top_eco`` run 1 passed on the kit's cell views (revision 0.1.4) and sign-off's extraction
-(``runs/eco_1.rst``). The pin positions and the slack figures come from ``make handoff`` on the ECO's final
-databases, and the scan chain lengths from ``make eco-sim-scan`` on its final netlists.
+Every figure here comes from release 1.2, on the 4,103.04 x 1,028.16 um outline. Its partition is that of
+release 1.1, the timing ECO of both levels on the routed databases of release 1.0, and its top is 1.1's with
+a functional ECO of the memory BIST. Neither ECO moved a port, a pin or the outline, and sign-off compared
+them with 1.0's and 1.1's. The partition's sign-off ``cbe_core_eco`` and the top's ``cbe_top_bist`` passed on
+the kit's cell views (revision 0.1.4) and sign-off's extraction (``runs/eco_1.rst``, ``runs/bist_1.rst``).
+The pin positions and the slack figures come from ``make handoff`` on the final databases, and the scan
+chain lengths from ``make bist-sim-scan`` on the final netlists.
+
+What changed in release 1.2
+---------------------------
+
+Nothing changed at the ports, in the timing views' arcs or in how the SoC runs the BIST. Two things changed
+in what the status reports and one in the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - ``bist_pass`` (status bit 3)
+     - ``bist_done``, no fail bit, and all 2,560 reads of the March compared. A BIST whose compare strobe
+       broke now fails with no fail bit set, where 1.1 read a pass.
+   * - ``bist_fail`` (status bits 13:4)
+     - also set for a macro whose BIST controls never reached it, since its read data then stays the same
+       while the March expects 0 and 1 in turn. In 1.1 such a macro could read a pass.
+   * - always-on ``clk`` chains (``scan_in`` 8 and 9)
+     - 14 more scan flops on chain 8, the new compare registers of the BIST, which now holds 445
 
 The block
 =========
@@ -326,8 +348,8 @@ Scan chains
 ===========
 
 Every chain keeps to one clock and one power domain, and every chain shifts at 25 MHz with ``test_mode`` and
-``scan_en`` high. The lengths below are from ``make sim-scan`` on the final netlists, which flushed all 11
-chains and found 5,684 registers.
+``scan_en`` high. The lengths below are from ``make bist-sim-scan`` on the final netlists of release 1.2, which
+flushed all 11 chains and found 5,698 registers.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +370,7 @@ chains and found 5,684 registers.
    * - 8
      - always-on
      - ``clk``
-     - 431
+     - 445
    * - 9
      - always-on
      - ``clk``
@@ -385,8 +407,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views into ``build/handoff`` from the final databases of both levels. It takes release
-1.1's, from ``build/eco/core`` and ``build/eco/top``, unless ``HANDOFF_CORE`` and ``HANDOFF_TOP`` name other
-directories (``build/core`` and ``build/top`` give release 1.0's). The top's Liberty and every slack below are
+1.2's, the partition from ``build/eco/core`` and the top from ``build/bist/top``, unless ``HANDOFF_CORE`` and
+``HANDOFF_TOP`` name other directories (``build/eco/top`` gives release 1.1's top, and ``build/core`` with
+``build/top`` release 1.0's). The top's Liberty and every slack below are
 timed with the kit's cell views on parasitics extracted as sign-off extracts them.
 
 .. list-table::
@@ -433,20 +456,20 @@ slack at every corner and the slack through every port must equal the original's
      - Result
    * - top
      - func
-     - 0.4739
-     - 0.0893
+     - 0.4160
+     - 0.0947
      - 74
      - same as the original
    * - top
      - shift
-     - 5.5132
-     - 0.0893
+     - 4.8285
+     - 0.0947
      - 74
      - same as the original
    * - top
      - mbist
-     - 0.4739
-     - 0.0893
+     - 0.4160
+     - 0.0947
      - 74
      - same as the original
    * - partition
@@ -462,10 +485,10 @@ slack at every corner and the slack through every port must equal the original's
      - 1,284
      - same as the original
 
-These figures equal those of the ECO's sign-off runs to half a picosecond. On the flow platform's older copy of
-the cell views (revision 0.1.3), which sign-off takes by default, the same databases read +0.416 ns setup and
-+0.044 ns hold in the partition and +0.551 ns and +0.101 ns at the top, so the block holds on both releases
-of the Liberty.
+These figures equal those of the sign-off runs to half a picosecond. On the flow platform's older copy of the
+cell views (revision 0.1.3), which sign-off takes by default, the same databases read +0.416 ns setup and
++0.044 ns hold in the partition (release 1.1) and +0.494 ns and +0.103 ns at the top (release 1.2), so the
+block holds on both releases of the Liberty.
 
 ``make handoff-sdc-broken`` raises the top's ``pd_ack`` output delay in the functional copy by 0.1 ns, which
 leaves the worst slack alone, and must fail this check.
@@ -473,10 +496,11 @@ leaves the worst slack alone, and must fail this check.
 Open items
 ==========
 
-Release 1.0's databases (tag ``v1.0``) were closed on the flow's nominal extraction and signed off with the
+Release 1.0's databases (commit ``f2fe996``) were closed on the flow's nominal extraction and signed off with the
 platform's cell views. With the kit's views and sign-off's extraction their partition misses setup by
 0.146 ns, flat hold over both levels misses by 0.015 ns at the typical corner, and eight clock pins of the top
-reach 151.7 ps against 150 ps. Release 1.1 closes all of these, so a chip team should take 1.1's views.
+reach 151.7 ps against 150 ps. Release 1.1 closes all of these, and release 1.2 keeps 1.1's partition and
+fixes a test escape in the top's memory BIST, so a chip team should take 1.2's views.
 
 The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
 the SDC of each mode.

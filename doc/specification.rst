@@ -1302,7 +1302,7 @@ power domain and one clock.
      - always-on
      - ``clk``
      - capture registers, settings copy, power controller, BIST
-     - 431 and 430
+     - 445 and 430
    * - 10
      - always-on
      - ``ring_clk``
@@ -1311,8 +1311,8 @@ power domain and one clock.
 
 The RTL ties the top's ``scan_out`` bits to 0, and the flow stitches the chains. The partition's chains end on
 datapath registers without reset, so the top clamps their outputs to 0 unless ``test_mode`` is high. Shift runs at 25 MHz on both clocks. The
-partition's lengths come from core place 3, which stitched all 4,675 of its flops, and the top's from top
-place 2.
+partition's lengths come from core place 3, which stitched all 4,675 of its flops, and the top's from the scan
+flush of release 1.2, whose ECO added its 14 compare registers to chain 8.
 
 Memory BIST is described under Power-down and BIST. After every power-up of VDD_AON the lists are undefined, so
 BIST must run once before the first frame, and again after an ``rst_n`` that interrupted a BIST.

@@ -93,7 +93,10 @@ bist-top: $(BIST_TOP)/reports/pins.txt $(BIST_TOP)/final.gds $(BIST_TOP)/reports
 # They are eco/checks.mk's, with the top's files and the results' folder swapped for ours.
 BIST_STA_VARIABLES := $(subst $(ECO_CHECKS_STA),$(BIST)/sta,$(subst $(ECO_TOP)/,$(BIST_TOP)/,$(ECO_CHECKS_STA_VARIABLES)))
 .PHONY: bist-flat-timing bist-clock-report bist-utilization
+# The inner make does not see the 1.2 files as prerequisites, so the old report goes first; a first run
+# on a new top printed the report of the top before it.
 bist-flat-timing bist-clock-report bist-utilization: bist-%:
+	@rm -f $(BIST)/sta/final/$(subst -,_,$*).txt
 	+$(ECO_CHECKS_MAKE) $* $(BIST_STA_VARIABLES)
 
 # Proofs for two mutant survivors that no port can show
