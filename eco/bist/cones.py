@@ -12,7 +12,7 @@ import re
 import sys
 
 RENAMED = {}
-SEQUENTIAL = re.compile(r"sg13g2_(s?df\w*|dl\w*|slgcp\w*|lgcp\w*)")
+SEQUENTIAL = re.compile(r"sg13g2_(s?df\w*|dl[hl]\w*|slgcp\w*|lgcp\w*)")
 MACRO = re.compile(r"RM_IHPSG13_\w+|cbe_core")
 INPUT_PINS = {"A", "B", "C", "D", "A1", "A2", "A3", "B1", "B2", "C1", "D_N", "A_N", "B_N", "C_N", "S", "A0",
               "S0", "S1", "A4", "TE_B"}

@@ -41,7 +41,7 @@ proc output_net {inst pin} {
 
 proc sequential {inst} {
     set master [$inst getMaster]
-    return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} [$master getName]]}]
+    return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|slgcp|lgcp)} [$master getName]]}]
 }
 
 # Nets whose pins change lose their wires, so that both routers take them up again.
@@ -209,7 +209,10 @@ proc dead {inst} {
     return 1
 }
 
+# Antenna repair keeps the diodes that it has seen and crashed on one destroyed here, so a dead net's
+# diodes only leave the net now and go once the last repair is done.
 set removed {}
+set dead_diodes {}
 set sweeping 1
 while {$sweeping} {
     set sweeping 0
@@ -223,7 +226,8 @@ while {$sweeping} {
                 foreach load [$net getITerms] {
                     if {[$load getInst] eq $inst} continue
                     lappend removed [[$load getInst] getName]
-                    with_nets_free [list $net] { odb::dbInst_destroy [$load getInst] }
+                    lappend dead_diodes [[$load getInst] getName]
+                    with_nets_free [list $net] { $load disconnect }
                 }
             }
         }
@@ -281,24 +285,27 @@ foreach loads_only {1 0} {
 if {[llength $unplaced]} { error "cells with nothing placed to go by: $unplaced" }
 
 # Clock leaves
-# Each new register joins the nearest leaf net of the clk register tree that drives fewer registers than
-# the Liberty's fanout limit of 8. The SRAM tree and the delayed leaves of the status registers carry
-# skews of their own, so only the tree builder's register leaves serve.
+# Each new register joins the nearest leaf net that already clocks a register of the BIST controller, so
+# that it sees the controller's arrival, and that drives fewer than the Liberty's fanout limit of 8. A leaf
+# with a clock gate or a macro on it is clocked early by design and does not serve. A first run took the
+# nearest leaf of any kind, and hung a register on a clock gate's leaf 0.72 ns from the clock's mean.
 proc clock_leaves {} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-        if {![string match clknet_leaf_* [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         set sinks 0
         set registers 0
+        set controller 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             incr sinks
-            if {[sequential [$iterm getInst]]} { incr registers }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} { incr registers }
+            if {[string match u_mbist.* [$inst getName]]} { set controller 1 }
         }
-        if {$registers == 0 || $registers != $sinks} continue
+        if {!$controller || $registers != $sinks} continue
         lappend leaves [list $net $sinks]
     }
     return $leaves
@@ -427,6 +434,9 @@ foreach net [$block getNets] {
 }
 if {[reroute_open_ports $reports bist_patch] > 0 && [reroute_open_ports $reports bist_patch_again] > 0} {
     error "ports still open after a second reroute"
+}
+foreach name $dead_diodes {
+    odb::dbInst_destroy [$block findInst $name]
 }
 global_connect
 close $log
