@@ -71,6 +71,11 @@ eco 1 partition run 2   sign-off     +0.118      n/a         +0.041     n/a     
 eco 1 top               ECO          +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (one round)
 eco 1 top run 1         sign-off     +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (PASS, --record)
 eco 1 flat              flat         +0.184      n/a         +0.063     n/a       n/a     n/a             eco_1.rst (make eco-flat-timing)
+bist 1 patch 1          ECO          +0.426      n/a         +0.095     n/a       0       n/a             bist_1.rst (clock-gate leaf, 0.715 ns)
+bist 1 top run 1        sign-off     n/a         n/a         n/a        n/a       0       n/a             bist_1.rst (frozen list empty)
+bist 1 patch 2          ECO          +0.416      n/a         +0.095     n/a       0       n/a             bist_1.rst (controller's leaves)
+bist 1 top run 3        sign-off     +0.416      n/a         +0.095     n/a       0       144,780         bist_1.rst (PASS, --record)
+bist 1 flat             flat         +0.184      n/a         +0.062     n/a       n/a     n/a             bist_1.rst (make bist-flat-timing)
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 
 Core place 3 is the partition with every slice's op pipeline kept apart, after the fixes of the two records

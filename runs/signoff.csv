@@ -49,6 +49,24 @@ cbe_top,setup_slack_ns,0.460274
 cbe_top,synth_cells,3208
 cbe_top,timed_endpoints,13179
 cbe_top,wire_length_um,592115
+cbe_top_bist,bench_frame_cycles,1024
+cbe_top_bist,bench_mask_latency_cycles,11
+cbe_top_bist,bench_sweep_end_ns,96258
+cbe_top_bist,bench_sweep_start_ns,78459.3
+cbe_top_bist,cell_area_um2,144784
+cbe_top_bist,core_area_um2,4.14585e+06
+cbe_top_bist,die_area_um2,4.21858e+06
+cbe_top_bist,die_aspect_ratio,3.99066
+cbe_top_bist,excepted_endpoints,1230
+cbe_top_bist,exceptions,16
+cbe_top_bist,hold_slack_ns,0.09468
+cbe_top_bist,max_delays_ns,8.695
+cbe_top_bist,period_ns,8.695
+cbe_top_bist,power_mw,126.374
+cbe_top_bist,setup_slack_ns,0.416043
+cbe_top_bist,synth_cells,3245
+cbe_top_bist,timed_endpoints,13305
+cbe_top_bist,wire_length_um,616488
 cbe_top_eco,bench_frame_cycles,1024
 cbe_top_eco,bench_mask_latency_cycles,11
 cbe_top_eco,bench_sweep_end_ns,96258

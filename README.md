@@ -22,31 +22,73 @@ March at its macros and their comparisons, and the status read a pass. In 1.2 th
 registers' BIST strobe and the expected data come from registers that drive no macro pin, and `bist_pass`
 also needs every one of the March's 2,560 comparisons. The partition is release 1.1's, unchanged.
 
-SIGNOFF_STATUS
+The design is **signed off** as release 1.2. The top passes sign-off of `signoff/cbe_top_bist.toml` (SIGNOFF
+PASS, 31 checks, in a `--record` run) on the patched RTL and bench, with the lock compared and nothing pending,
+and the partition passes its 1.1 configuration `signoff/cbe_core_eco.toml` (SIGNOFF PASS, 30 checks) on the
+same build. Sign-off's frozen check holds ports, pins, pin order, outline, placement and clock tree to 1.1,
+with the 35 swept cells and 14 new registers excepted by name. Our own checks pass on the 1.2 databases,
+except two rows of the stuck-net campaign listed under Open items.
 
 | Release | Commit | Built from | Signed off with |
 |---|---|---|---|
-| 1.2 | COMMIT_12 (patches, patch script and make targets), documents and records in later commits | 1.1's top database and the patched RTL, `make bist` | `signoff/cbe_top_bist.toml` with the partition's 1.1 configuration |
+| 1.2 | `b8f5257` (patches, patch script and make targets), documents and records in later commits | 1.1's top database and the patched RTL, `make bist` | `signoff/cbe_top_bist.toml` with the partition's 1.1 configuration |
 | 1.1 | `0bd5779` (flow and ECO), documents and records up to `b5471ed` | 1.0's databases, then `make eco` | the kit's cell Liberty 0.1.4 and sign-off's extraction |
 | 1.0 | `f2fe996` (design and flow of `1b68c69`) | RTL, `make core top` | the flow platform's cell Liberty 0.1.3, sign-off's default |
 
-The figures below are release 1.2's, from top sign-off run TOP_RUN of `signoff/cbe_top_bist.toml` and the
+The figures below are release 1.2's, from top sign-off run 3 (`--record`) of `signoff/cbe_top_bist.toml` and the
 partition's 1.1 sign-off on the same build, and from our own checks on it. `runs/bist_1.rst` gives the
 starting point, each problem on the way and the figures before and after.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition (1.1) | 115 MHz (8.695 ns), every corner with OCV; the ECO's margins of +0.05 ns setup at the slow corner and +0.02 ns hold | +0.118 ns setup (slow), +0.041 ns hold (fast) | `cbe_core_eco` sign-off |
-| Core clock, top level | same | TOP_SLACK | `cbe_top_bist` sign-off |
-| Core clock, both levels flat | same | FLAT_SLACK | `make bist-flat-timing` |
-| Clock-pin slew at the typical corner | at most 150 ps | TOP_SLEW | `cbe_top_bist` sign-off |
-| Clock arrivals from the mean | at most 0.5 ns, our own check | CLOCK_REPORT | `make bist-clock-report` |
+| Core clock, top level | same | +0.416 ns setup (slow), +0.095 ns hold (fast), every mode | `cbe_top_bist` sign-off |
+| Core clock, both levels flat | same | +0.184 ns setup (slow), +0.062 ns hold (fast), every mode | `make bist-flat-timing` |
+| Clock-pin slew at the typical corner | at most 150 ps | 103.0 ps at the top (47 ps left), 47.9 ps in the partition | `cbe_top_bist` sign-off |
+| Clock arrivals from the mean | at most 0.5 ns, our own check | 0.451 ns at the top (0.049 ns left), 0.455 ns over both levels | `make bist-clock-report` |
 | Throughput, plain frame | one cell per cycle (1,024 cycles a frame) | 1,024 cycles | bench, every run |
 | Latency, cell in to mask byte out | at most 12 cycles | 11 from acceptance on every byte the output did not hold back, 12 at most over all runs | bench figure `mask_latency_cycles` |
-| Size | about 32,000 cells, an estimate until trial synthesis; locked limits 56,000 partition and 8,000 top cells | 47,993 partition cells and TOP_CELLS top cells from synthesis | sign-off runs |
-| Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (aspect 3.991, 4.219 mm2), UTILIZATION over both levels | `make bist-utilization` |
-| Static IR drop, each rail | 0.8% per level at workload power | partition 0.753% (VDD_SW) at 55.4 mW, TOP_IR | sign-off runs |
-| Memory BIST | BIST on the final netlist, and a failing status for every stuck BIST control | BIST_RESULT | `make bist-sim-bist bist-faults` |
+| Size | about 32,000 cells, an estimate until trial synthesis; locked limits 56,000 partition and 8,000 top cells | 47,993 partition cells and 3,245 top cells from synthesis | sign-off runs |
+| Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (aspect 3.991, 4.219 mm2), 52.07% over both levels | `make bist-utilization` |
+| Static IR drop, each rail | 0.8% per level at workload power | partition 0.753% (VDD_SW) at 55.4 mW, top 0.500% at 126.4 mW, both fed at the chip's taps | sign-off runs |
+| Memory BIST | BIST on the final netlist, and a failing status for every stuck BIST control | PASS on all ten macros; 53 of 55 stuck nets fail the status with exactly their macros, 2 fail it naming all ten (Open items); 1.1 read a pass on 7 of 53 | `make bist-sim-bist bist-faults` |
+
+### Sign-off runs
+
+| Configuration, database | Verdict | Notes | Run |
+|---|---|---|---|
+| `cbe_top_bist`, 1.2 | SIGNOFF PASS, 31 passed | `--record`; frozen with 35 swept and 14 new cells excepted, equivalence with the patched synthesis, mutants 29 of 30 and 20 of 20, drc with the kit's extra rules, lvs | top BIST run 3 |
+| `cbe_top_bist`, 1.2 | SIGNOFF FAIL on `frozen` alone | an antenna diode named under `except` is not a change that frozen counts | top BIST run 2, stopped and run again as 3 |
+| `cbe_top_bist`, first 1.2 layout | SIGNOFF FAIL on `frozen` alone | empty `except`; this layout was then replaced (`runs/bist_1.rst`) | top BIST run 1 |
+| `cbe_core_eco`, 1.1 | SIGNOFF PASS, 30 passed | the partition of 1.2, rebuilt, with 1.1's figures | this build |
+| `cbe_top_bist`, 1.2, platform's views | timing only, PASS | +0.494 ns setup, +0.103 ns hold | `--only timing -D cells=...` |
+
+### Our own checks
+
+| Check | Result on the 1.2 databases | Run |
+|---|---|---|
+| Ports reached by their nets, final DEF | PASS, 74 top ports | `scripts/check_pins.py`, in `make bist` |
+| Flat timing over both levels, every mode and corner | PASS, +0.184 ns setup (slow), +0.062 ns hold (fast), every driver annotated | `make bist-flat-timing` |
+| Clock arrivals within 0.5 ns of each clock's mean | PASS, worst 0.451 ns on the top, 0.455 ns over both levels | `make bist-clock-report` |
+| Utilization over both levels | PASS, 52.07% | `make bist-utilization` |
+| Compare path apart from the BIST pin fan-outs | PASS, none of 141 nets shared; release 1.1 FAILS with 10 shared nets | `make bist-compare-check`, `bist-compare-check-before` |
+| Each BIST control net held at 0 | 53 of 55 PASS, 2 FAIL (Open items); 1.1: 7 escapes reading a pass | `make bist-faults`, `bist-faults-before` |
+| Scan flush | PASS, 11 chains, 5,698 registers, chain 8 now 445 | `make bist-sim-scan` |
+| Four-state reset | PASS, 95 signals known in every cycle after `rst_n` | `make bist-sim-reset` |
+| Memory BIST | PASS on all ten macros, status `000c` | `make bist-sim-bist` |
+| Hand-off views and SDC | every view built from 1.1's partition and 1.2's top; each resolved SDC equals its original at every corner and port | `make handoff` |
+
+The planted faults of the benches (`bist-sim-broken`: scan, reset, power, power write and the three `A_DOUT`
+faults) and the power-cycle run were run on the first 1.2 netlist, before the patch moved its new registers
+to the controller's clock leaves and swept three more cells, and each failed or passed as it must. They were
+not run again on the final netlist. The proofs (`make bist-proofs`) and their broken input ran on the RTL.
+
+### Release 1.1
+
+Release 1.1 is commit `0bd5779`, with its records up to `b5471ed`. `make eco` rebuilds its databases from
+1.0's, and on this build the partition's ECO read +0.118 ns and +0.041 ns and the top's +0.474 ns and
++0.089 ns, its recorded figures. `make signoff-1.1` still runs its thirteen checks
+(`runs/excerpts/release_2.txt`).
 
 ### Release 1.0
 
@@ -110,7 +152,7 @@ the layout pictures without a display.
 
 ## Open items
 
-- Margins left on release 1.2: CLOCK_MARGIN, the partition's static drop 0.753% against 0.8%, the
+- Margins left on release 1.2: the clock report's worst arrival 0.451 ns against 0.5 (0.049 ns), the partition's static drop 0.753% against 0.8%, the
   partition's hold +0.041 ns against the ECO's +0.02 ns.
 - Release 1.0's databases miss on the kit's cell views (partition setup -0.146 ns, flat hold -0.015 ns,
   clock-pin slew 151.7 ps). They stay buildable as the 1.0 release, and the integration notes send a chip
