@@ -179,9 +179,6 @@ term from the register's output ahead of the tree would cure them, and we did no
 What was not run
 ----------------
 
-- The benches' planted faults and the power-cycle run ran on the first 1.2 layout, which hung one new
-  register on a clock gate's leaf, and were not run again on the final one. The scan flush, reset and BIST
-  runs were.
 - A stuck-at-0 on the new compare strobe itself (the case of review finding CR-1) was not planted on the
   netlist. The bench's BIST run passes only with the comparison count complete.
 - Nets held at 1, the address and byte-mask pins and the branches of the data tree were not planted.

@@ -76,12 +76,13 @@ starting point, each problem on the way and the figures before and after.
 | Scan flush | PASS, 11 chains, 5,698 registers, chain 8 now 445 | `make bist-sim-scan` |
 | Four-state reset | PASS, 95 signals known in every cycle after `rst_n` | `make bist-sim-reset` |
 | Memory BIST | PASS on all ten macros, status `000c` | `make bist-sim-bist` |
+| Power cycle, mid-frame, with the masks after resume | PASS | `make bist-sim-power` |
 | Hand-off views and SDC | every view built from 1.1's partition and 1.2's top; each resolved SDC equals its original at every corner and port | `make handoff` |
 
-The planted faults of the benches (`bist-sim-broken`: scan, reset, power, power write and the three `A_DOUT`
-faults) and the power-cycle run were run on the first 1.2 netlist, before the patch moved its new registers
-to the controller's clock leaves and swept three more cells, and each failed or passed as it must. They were
-not run again on the final netlist. The proofs (`make bist-proofs`) and their broken input ran on the RTL.
+The planted faults of the benches ran on the final 1.2 netlists (`make bist-sim-broken`), and each failed as it
+must: two exchanged scan inputs, a reset tied off, the clamp and the write-through of the power bench, and the
+three `A_DOUT` faults, each named by its macro alone (`0044`, `0204`, `2004`). The power cycle passed
+(`make bist-sim-power`). The proofs (`make bist-proofs`) and their broken input ran on the RTL.
 
 ### Release 1.1
 
