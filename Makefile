@@ -190,6 +190,11 @@ endif
 -include eco/bist/bist.mk
 -include eco/bist/sim.mk
 
+# Release 1.3: spare cells in both levels, the metal-only ECO on the top, and the test coverage at the macro pins
+-include eco/spare/spare.mk
+-include eco/metal/metal.mk
+-include eco/coverage/coverage.mk
+
 # Hand-off views of both levels
 # They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.2's, the
 # partition of 1.1's timing ECO (eco/eco.mk) and the top of 1.2's BIST ECO (eco/bist/bist.mk). With the

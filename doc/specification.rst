@@ -1205,6 +1205,84 @@ The core is 4,092.48 by 1,013.04 um, 4,145,846 um², and the ten macros take 1,2
 ``make utilization`` reads both final databases and passes within one point of 52%. It failed as it should on
 the earlier 3,960.00 by 990.36 um outline, at 55.80%.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their base layers, so that a late logic fix changes metal
+masks only. A spare module is 14 kit cells that the design already uses, and five tie cells that hold their
+inputs low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - Cell
+     - Count
+     - What a fix takes it for
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small function, with the inverters
+   * - ``sg13g2_inv_1``
+     - 2
+     - a polarity, or a pair as a short delay
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one cell
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or parity bit
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - drive for a net that a fix loads more, or a repeater
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a missing register, of the design's own scan flop with reset, so that it can join a chain and reset
+       with its neighbours
+   * - ``sg13g2_tielo``
+     - 5
+     - ties for the module's 33 inputs, at most 8 on each
+
+A module takes 241.3 um² of spares and 36.3 um² of tie cells. Every input is tied low, so the flops sit in
+reset with their clock, data and scan pins held, and they belong to no scan chain. The outputs are left open.
+Spares, tie cells and tie nets are ``dont_touch``, so that repair neither uses nor removes them, and their
+names begin ``spare_MM_`` with MM the module.
+
+Each domain carries its own spares, tied by tie cells on its own supply. The partition's are on VDD_SW and the
+top's on VDD_AON, so none sits in the other domain's region. We give each level about 2% of its logic cells
+(fill, taps and antenna diodes apart) and spread the modules so that every register has one close by.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 30 14 28
+
+   * - Level
+     - Logic cells before
+     - Modules
+     - Spares
+     - Every register within
+   * - partition
+     - 47,759
+     - 69, a grid of 23 by 3 over the core
+     - 966, 2.02%
+     - 170 um of a module's centre
+   * - top
+     - 6,566
+     - 10, four along each channel and two in the east block
+     - 140, 2.13%
+     - 480 um of a module's centre
+
+The partition's grid cells are 163.2 by 165.1 um, so no point of the core lies more than 164 um (measured along
+the axes) from a module's centre. The top's registers sit along the two channels, 3,465 um long and under 72 um
+high, and in the east block. A module in the middle of each quarter of a channel is at most 433 um along it and
+36 um across from any point of that quarter, and the east block's two modules cover its halves. Both bounds are
+measured on the databases by ``make spare-check``.
+
+The spares add 19,155 um² to the partition and 2,776 um² to the top, 0.53 points of utilisation over the core,
+which stays inside the band of 52% with one point either way.
+
 Power grid and IR drop
 ======================
 

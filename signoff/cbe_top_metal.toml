@@ -1,0 +1,70 @@
+# Release 1.3 of the top: the metal-only ECO of eco/metal/edits on the base database with spares, signed off
+# on the kit's cell views with the partition of release 1.3. Its RTL and bench are release 1.2's patched copy
+# (make bist-source), since the ECO changes no function.
+include = ["signoff/cbe_top.limits.toml", "signoff/cbe_top.design.toml"]
+design = "build/bist/src/design.json"
+
+[vars]
+layout = "build/metal/top"
+partition = "build/spare/core"
+abstract = "build/spare/top"
+cells = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+partition_report = "build/signoff/cbe_core_spare/report.json"
+
+[files]
+synth = "build/bist/synth/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
+
+# Cell views
+# The kit's cell Liberty, revision 0.1.4, as in releases 1.1 and 1.2.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$cells/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$cells/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# The partition of release 1.3
+# Its views come from its 1.3 database, and the top is laid out on the copy of its abstract whose blockages
+# end at the outline (flow/top/core_abstract.py).
+[[macro]]
+name = "cbe_core"
+lef = "$abstract/cbe_core.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/cbe_core_slow_1p08V_125C.lib", typical = "$partition/cbe_core_typ_1p20V_25C.lib", fast = "$partition/cbe_core_fast_1p32V_m40C.lib" }
+report = "$partition_report"
+
+# What the ECO keeps
+# The base layers, every cell and its place, and the metal layers that the edits' nets do not reach.
+[frozen]
+start = "build/spare/top/final.odb"
+keep = ["base_layers", "logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+reason = "Metal-only ECO of release 1.3 (eco/metal/edit.tcl with eco/metal/edits): bist_enable's hold term reads the register's output, not a branch of the A_BIST_EN tree. No cell is added, removed or moved."
+
+# The release's margins
+# Setup at the slow corner at least 0.05 ns in each mode, and hold at least 0.02 ns at every corner.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.05
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.05
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.02
+
+# Deck set
+# The top has under 10,000 cells, so sign-off runs the kit's extra rules (the maximum runset) on it.
