@@ -196,13 +196,14 @@ endif
 -include eco/coverage/coverage.mk
 
 # Hand-off views of both levels
-# They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.2's, the
-# partition of 1.1's timing ECO (eco/eco.mk) and the top of 1.2's BIST ECO (eco/bist/bist.mk). With the
-# defaults, make builds them first. Pointed at another build's results, it only reads them.
-# HANDOFF_TOP=build/eco/top gives release 1.1's, and HANDOFF_CORE=build/core HANDOFF_TOP=build/top 1.0's.
+# They come from the final databases in HANDOFF_CORE and HANDOFF_TOP, by default release 1.3's, the
+# partition with spares (eco/spare/spare.mk) and the top of the metal-only ECO (eco/metal/metal.mk). With
+# the defaults, make builds them first. Pointed at another build's results, it only reads them.
+# HANDOFF_CORE=build/eco/core HANDOFF_TOP=build/bist/top gives release 1.2's, with HANDOFF_TOP=build/eco/top
+# 1.1's, and HANDOFF_CORE=build/core HANDOFF_TOP=build/top 1.0's.
 HANDOFF := build/handoff
-HANDOFF_CORE ?= build/eco/core
-HANDOFF_TOP ?= build/bist/top
+HANDOFF_CORE ?= build/spare/core
+HANDOFF_TOP ?= build/metal/top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -325,11 +326,15 @@ handoff-sdc-broken: $(HANDOFF_CHECK_SCRIPTS) $(HANDOFF_BLOCK)/cbe_top_func.sdc $
 	@! grep -q FAIL $(HANDOFF_BROKEN)/cbe_top_func.check
 
 # Sign-off
-# make signoff builds releases 1.0, 1.1 and 1.2 and signs off the current release: the partition of 1.1,
-# the top of 1.2 and our own checks on them. signoff-1.1 signs off releases 1.0 and 1.1 at both levels with
-# our checks on 1.1, as before. eco also names the ECO's folder, so it is declared phony here too.
-.PHONY: signoff signoff-1.1 eco
-signoff: core top eco bist
+# make signoff builds releases 1.0 to 1.3 and signs off release 1.3: the partition's and the top's release
+# configurations and our own checks on the 1.3 databases, as eco/metal/signoff.txt lists them. signoff-1.2
+# and signoff-1.1 run the earlier releases' sign-off as those releases ran it. eco also names the ECO's
+# folder, so it is declared phony here too.
+.PHONY: signoff signoff-1.2 signoff-1.1 eco
+signoff: core top eco bist spare metal
+	scripts/release_signoff.sh eco/metal/signoff.txt
+
+signoff-1.2: core top eco bist
 	eco/bist/signoff.sh
 
 signoff-1.1: core top eco

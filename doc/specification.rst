@@ -1264,9 +1264,9 @@ top's on VDD_AON, so none sits in the other domain's region. We give each level 
      - Spares
      - Every register within
    * - partition
-     - 47,759
+     - 48,016
      - 69, a grid of 23 by 3 over the core
-     - 966, 2.02%
+     - 966, 2.01%
      - 170 um of a module's centre
    * - top
      - 6,566
@@ -1275,10 +1275,11 @@ top's on VDD_AON, so none sits in the other domain's region. We give each level 
      - 480 um of a module's centre
 
 The partition's grid cells are 163.2 by 165.1 um, so no point of the core lies more than 164 um (measured along
-the axes) from a module's centre. The top's registers sit along the two channels, 3,465 um long and under 72 um
-high, and in the east block. A module in the middle of each quarter of a channel is at most 433 um along it and
-36 um across from any point of that quarter, and the east block's two modules cover its halves. Both bounds are
-measured on the databases by ``make spare-check``.
+the axes) from a planned centre, and legalising moves a module's cells by a few um. The top's registers sit
+along the two channels, 3,465 um long and under 72 um high, and in the east block. A module in the middle of
+each quarter of a channel is at most 433 um along it and 36 um across from any point of that quarter, and the
+east block's two modules cover its halves. ``make spare-check`` measures both bounds on the databases, from
+the middle of each module's placed cells.
 
 The spares add 19,155 um² to the partition and 2,776 um² to the top, 0.53 points of utilisation over the core,
 which stays inside the band of 52% with one point either way.

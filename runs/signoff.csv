@@ -31,6 +31,22 @@ cbe_core_eco,setup_slack_ns,0.11836
 cbe_core_eco,synth_cells,47993
 cbe_core_eco,timed_endpoints,20914
 cbe_core_eco,wire_length_um,2.56594e+06
+cbe_core_spare,bench_frame_cycles,1024
+cbe_core_spare,bench_mask_latency_cycles,11
+cbe_core_spare,bench_sweep_end_ns,96258
+cbe_core_spare,bench_sweep_start_ns,78459.3
+cbe_core_spare,cell_area_um2,741621
+cbe_core_spare,core_area_um2,1.85918e+06
+cbe_core_spare,die_area_um2,1.85918e+06
+cbe_core_spare,excepted_endpoints,0
+cbe_core_spare,exceptions,4
+cbe_core_spare,hold_slack_ns,0.04075
+cbe_core_spare,period_ns,8.695
+cbe_core_spare,power_mw,55.4263
+cbe_core_spare,setup_slack_ns,0.119927
+cbe_core_spare,synth_cells,47993
+cbe_core_spare,timed_endpoints,20914
+cbe_core_spare,wire_length_um,2.5802e+06
 cbe_top,bench_frame_cycles,1024
 cbe_top,bench_mask_latency_cycles,11
 cbe_top,bench_sweep_end_ns,96258

@@ -41,11 +41,12 @@ lib = { slow = "$partition/cbe_core_slow_1p08V_125C.lib", typical = "$partition/
 report = "$partition_report"
 
 # What the ECO keeps
-# The base layers, every cell and its place, and the metal layers that the edits' nets do not reach.
+# The base layers, every cell and its place, and every mask above Metal3. The edit removes one branch of
+# tree_bist_enable_1_out and routes bist_enable again, on Metal1 to Metal3 (make metal-masks).
 [frozen]
 start = "build/spare/top/final.odb"
 keep = ["base_layers", "logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "Metal-only ECO of release 1.3 (eco/metal/edit.tcl with eco/metal/edits): bist_enable's hold term reads the register's output, not a branch of the A_BIST_EN tree. No cell is added, removed or moved."
 
 # The release's margins

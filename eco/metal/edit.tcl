@@ -2,12 +2,13 @@
 # The edits come from a list (METAL_EDITS), one a line:
 #   connect INSTANCE PIN NET    moves the pin from its net to NET
 #   net NAME                    makes a new net, for a spare's output
-# Cells, their places and the fill stay as they are. Only the nets that an edit touches lose their wires,
-# and both routers take up those alone.
+# Cells, their places and the fill stay as they are. A net that a pin leaves keeps its wires but for the
+# branch to that pin (eco/metal/trim.tcl), and a net that a pin joins is routed again whole.
 
 set reports $::env(METAL_REPORTS)
 file mkdir $reports
 read_db $::env(METAL_START)
+source eco/metal/trim.tcl
 set block [ord::get_db_block]
 set log [open $reports/edit.txt w]
 
@@ -37,18 +38,66 @@ proc cells {} {
     return $cells
 }
 
+set channel [open $::env(METAL_EDITS)]
+set edits {}
+foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend edits $line }
+}
+close $channel
+
+# Spares, tie nets and the tree nets are kept, and odb refuses to change a kept net's pins (ODB-0373),
+# so the keep is lifted for the change and set again after it.
+proc with_keep_lifted {objects body} {
+    set kept {}
+    foreach object $objects {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend kept $object
+        }
+    }
+    uplevel 1 $body
+    foreach object $kept { $object setDoNotTouch 1 }
+}
+
+proc edit_pin {line} {
+    lassign $line - inst_name pin
+    set inst [[ord::get_db_block] findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} { error "no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "no pin $pin on $inst_name" }
+    return $iterm
+}
+
+# Branches to the pins that leave their nets
+# The branch goes and the pin leaves before the global router starts its incremental mode, which stops
+# on a net whose wire was written again (removeWireUsage) once that net is dirty. A net that an edit
+# joins is routed again whole instead.
+set joined [lmap line $edits { expr {[lindex $line 0] eq "connect" ? [lindex $line 3] : [list]} }]
+set trimmed {}
+set left {}
+foreach line $edits {
+    if {[lindex $line 0] ne "connect"} continue
+    set iterm [edit_pin $line]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] in $joined || [$net getWire] eq "NULL"} continue
+    set dropped [trim_branch $net $iterm]
+    if {$dropped == 0} { error "no branch of [$net getName] ends at [lindex $line 1]/[lindex $line 2]" }
+    note "[$net getName]: $dropped paths to [lindex $line 1]/[lindex $line 2] removed"
+    lappend trimmed [$net getName]
+    dict set left $iterm [$net getName]
+    with_keep_lifted [list $net [$iterm getInst]] { $iterm disconnect }
+}
+note "trimmed: [lsort -unique $trimmed]"
+
 set before [cells]
+# The layers stay the flow's. Fewer stop the detailed router at the other nets' guides (DRT-0155).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 global_route -start_incremental
 
 # Edits
 set touched {}
-set channel [open $::env(METAL_EDITS)]
-set lines [split [read $channel] "\n"]
-close $channel
-foreach line $lines {
-    set line [string trim $line]
-    if {$line eq "" || [string match "#*" $line]} continue
+foreach line $edits {
     switch [lindex $line 0] {
         net {
             set name [lindex $line 1]
@@ -58,42 +107,45 @@ foreach line $lines {
         }
         connect {
             lassign $line - inst_name pin net_name
-            set inst [$block findInst [db_name $inst_name]]
-            if {$inst eq "NULL"} { error "no instance $inst_name" }
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL"} { error "no pin $pin on $inst_name" }
+            set iterm [edit_pin $line]
+            set inst [$iterm getInst]
             set net [find_net $net_name]
             set old [$iterm getNet]
-            set nets [list $net]
-            if {$old ne "NULL"} { lappend nets $old }
-
-            # Spares, tie nets and the tree nets are kept, and odb refuses to change a kept net's pins
-            # (ODB-0373), so the keep is lifted for the change and set again after it.
-            set kept {}
-            foreach changed [concat $nets [list $inst]] {
-                if {[$changed isDoNotTouch]} {
-                    $changed setDoNotTouch 0
-                    lappend kept $changed
-                }
+            set old_name [expr {$old ne "NULL" ? [$old getName] : [dict exists $left $iterm] ? [dict get $left $iterm] : "open"}]
+            with_keep_lifted [list $net $old $inst] {
+                if {$old ne "NULL"} { $iterm disconnect }
+                $iterm connect $net
             }
-            $iterm disconnect
-            $iterm connect $net
-            foreach changed $kept { $changed setDoNotTouch 1 }
-
-            foreach changed $nets { dict set touched [$changed getName] $changed }
-            note "$inst_name/$pin: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $net_name"
+            dict set touched [$net getName] $net
+            note "$inst_name/$pin: $old_name -> $net_name"
         }
         default { error "unknown edit: $line" }
     }
 }
 
-# Routing of the touched nets alone
+# Routing of the nets that pins joined
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 note "rerouted: [lsort [dict keys $touched]]"
 global_route -end_incremental -congestion_report_file $reports/edit_congestion.rpt
-detailed_route -output_drc $reports/edit_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router's first pass routes only the nets without wires. Its later passes also take up routed clock
+# nets whose NDR wires it reads as too close to the Metal1 rails (37 such marks on the base, none of them
+# on an edited net, where sign-off's deck passed the 1.2 top), so the edit stops after the first pass and fails
+# on any mark that names an edited net.
+detailed_route -output_drc $reports/edit_drc.rpt -droute_end_iter 1 -verbose 1
+set marks 0
+set channel [open $reports/edit_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+    if {![string match "*srcs:*" $line]} continue
+    incr marks
+    foreach name [concat [dict keys $touched] $trimmed] {
+        if {[string first "net:$name " "$line "] >= 0} { error "router marks on edited net $name: $line" }
+    }
+}
+close $channel
+note "router marks after the first pass: $marks, none on an edited net"
 
 set antennas [check_antennas -report_file $reports/edit_antennas.txt]
 note "antenna nets after routing: $antennas"

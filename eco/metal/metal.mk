@@ -12,7 +12,7 @@ $(METAL_TOP)/edits.txt: $(METAL_EDITS)
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-$(METAL_TOP)/edited.odb: eco/metal/edit.tcl $(METAL_TOP)/edits.txt $(SPARE_TOP)/final.odb
+$(METAL_TOP)/edited.odb: eco/metal/edit.tcl eco/metal/trim.tcl $(METAL_TOP)/edits.txt $(SPARE_TOP)/final.odb
 	$(call run,metal top edit,env METAL_START=$(SPARE_TOP)/final.odb METAL_EDITS=$(METAL_TOP)/edits.txt METAL_OUT=$@ \
 	    METAL_REPORTS=$(METAL_TOP)/reports $(ROUTE_OPENROAD) $<,$(METAL_TOP)/logs/edit.log,$(METAL_TOP)/runtime.txt)
 
@@ -38,15 +38,22 @@ $(METAL_TOP)/reports/final.png: eco/spare/spares_image.py $(METAL_TOP)/final.def
 	$(call spare_top_image,metal top,$(METAL_TOP))
 
 # Masks
-# Every net whose routing changed must be one that an edit touched, and no cell may change. The nets come
-# from the edit's own report.
+# Every net whose routing changed must be one that an edit rerouted or trimmed, and no cell may change. The
+# nets come from the edit's own report.
 $(METAL_TOP)/reports/masks.txt: eco/metal/masks.py $(SPARE_TOP)/final.def $(METAL_TOP)/final.def $(METAL_TOP)/edited.odb
-	sed -n 's/^rerouted: //p' $(METAL_TOP)/reports/edit.txt | tr -d '{}' | tr ' ' '\n' > $(METAL_TOP)/reports/edited_nets.txt
+	sed -n 's/^\(rerouted\|trimmed\): //p' $(METAL_TOP)/reports/edit.txt | tr -d '{}' | tr ' ' '\n' > $(METAL_TOP)/reports/edited_nets.txt
 	python3 $< $(SPARE_TOP)/final.def $(METAL_TOP)/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --cells-fixed \
 	    --nets $(METAL_TOP)/reports/edited_nets.txt --output $@ > /dev/null || { cat $@; exit 1; }
 	@cat $@
 
-.PHONY: metal metal-top metal-masks
+# The spares on the release top, which the first edit list leaves as the base placed them. A list that
+# takes a spare into use needs this check to know which.
+$(METAL_TOP)/reports/spares.csv: eco/spare/spares.tcl $(METAL_TOP)/final.odb
+	$(call spare_check,$(METAL_TOP)/final.odb,$(METAL_TOP)/reports,top,VDD_AON,480)
+	@grep '^SPARES ' $(METAL_TOP)/reports/spares.log
+
+.PHONY: metal metal-top metal-masks metal-spares
+metal-spares: $(METAL_TOP)/reports/spares.csv
 metal: metal-top
 metal-top: $(METAL_TOP)/reports/pins.txt $(METAL_TOP)/final.gds $(METAL_TOP)/reports/round_final_before.txt \
     $(METAL_TOP)/reports/masks.txt
@@ -78,3 +85,19 @@ metal-sim-scan:
 # The stuck-net campaign of release 1.2 on the 1.3 netlists
 metal-faults:
 	+$(MAKE) --no-print-directory bist-faults $(METAL_SIM_VARIABLES)
+
+# Bad input, expected to fail: the spares' scan count on release 1.2's netlists, which hold no spares
+.PHONY: metal-sim-count-broken
+metal-sim-count-broken:
+	@! python3 eco/metal/sim_netlist.py count $(BIST_TOP)/final.v $(ECO_CORE)/final.v \
+	    && echo "$@: the count failed on netlists without spares, as it must"
+
+# Bad input, expected to fail: the mask comparison told that only the first edited net may change
+.PHONY: metal-masks-broken
+metal-masks-broken: $(METAL_TOP)/reports/masks.txt
+	head -1 $(METAL_TOP)/reports/edited_nets.txt > $(METAL_TOP)/reports/edited_nets_broken.txt
+	@if python3 eco/metal/masks.py $(SPARE_TOP)/final.def $(METAL_TOP)/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	    --cells-fixed --nets $(METAL_TOP)/reports/edited_nets_broken.txt > $(METAL_TOP)/reports/masks_broken.txt; then \
+	    echo "$@: the comparison passed"; exit 1; fi
+	@tail -3 $(METAL_TOP)/reports/masks_broken.txt
+	@echo "$@: the comparison failed, as it must"

@@ -123,10 +123,21 @@ spare-core: $(SPARE_CORE)/reports/pins.txt $(SPARE_CORE)/final.gds $(SPARE_CORE)
 spare-top: $(SPARE_TOP)/reports/pins.txt $(SPARE_TOP)/final.gds $(SPARE_TOP)/reports/round_final_before.txt \
     $(SPARE_TOP)/cbe_core.lef $(SPARE_TOP)/reports/masks.txt
 
-# Spare tables and checks, by eco/spare/spares.tcl
-$(SPARE)/%/reports/spares.csv: eco/spare/spares.tcl $(SPARE)/%/final.odb
-	$(call run,spare $* table,env SPARES_DB=$(SPARE)/$*/final.odb SPARES_REPORTS=$(SPARE)/$*/reports SPARES_LEVEL=$* \
-	    $(OPENROAD) $<,$(SPARE)/$*/logs/spares.log,$(SPARE)/$*/runtime.txt)
+# Spare tables and checks, by eco/spare/spares.tcl: $(1) database, $(2) reports folder, $(3) level,
+# $(4) supply, $(5) bound in um, as the specification gives them under Spare cells
+spare_check = $(call run,spare check $(3) $(1),env SPARES_DB=$(1) SPARES_REPORTS=$(2) SPARES_LEVEL=$(3) \
+    SPARES_SUPPLY=$(4) SPARES_DISTANCE=$(5) SPARES_PARTITION=u_core $(OPENROAD) eco/spare/spares.tcl,$(2)/spares.log,$(2)/spares_runtime.txt)
+
+$(SPARE_CORE)/reports/spares.csv: eco/spare/spares.tcl $(SPARE_CORE)/final.odb
+	$(call spare_check,$(SPARE_CORE)/final.odb,$(SPARE_CORE)/reports,core,VDD_SW,170)
+	@grep '^SPARES ' $(SPARE_CORE)/reports/spares.log
+
+$(SPARE_TOP)/reports/spares.csv: eco/spare/spares.tcl $(SPARE_TOP)/final.odb
+	$(call spare_check,$(SPARE_TOP)/final.odb,$(SPARE_TOP)/reports,top,VDD_AON,480)
+	@grep '^SPARES ' $(SPARE_TOP)/reports/spares.log
+
+.PHONY: spare-check
+spare-check: $(SPARE_CORE)/reports/spares.csv $(SPARE_TOP)/reports/spares.csv
 
 clean::
 	rm -rf $(SPARE)
