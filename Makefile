@@ -334,6 +334,12 @@ handoff-sdc-broken: $(HANDOFF_CHECK_SCRIPTS) $(HANDOFF_BLOCK)/cbe_top_func.sdc $
 signoff: core top eco bist spare metal
 	scripts/release_signoff.sh eco/metal/signoff.txt
 
+# The top's base layers of release 1.3 on their own, before the metal-only ECO, which make signoff leaves
+# out to keep its time down
+.PHONY: signoff-base
+signoff-base: spare
+	signoff run signoff/cbe_top_spare.toml
+
 signoff-1.2: core top eco bist
 	eco/bist/signoff.sh
 

@@ -11,13 +11,34 @@ These notes give what the chip needs from us and what we need from the chip.
 Where the figures come from
 ===========================
 
-Every figure here comes from release 1.2, on the 4,103.04 x 1,028.16 um outline. Its partition is that of
-release 1.1, the timing ECO of both levels on the routed databases of release 1.0, and its top is 1.1's with
-a functional ECO of the memory BIST. Neither ECO moved a port, a pin or the outline, and sign-off compared
-them with 1.0's and 1.1's. The partition's sign-off ``cbe_core_eco`` and the top's ``cbe_top_bist`` passed on
-the kit's cell views (revision 0.1.4) and sign-off's extraction (``runs/eco_1.rst``, ``runs/bist_1.rst``).
-The pin positions and the slack figures come from ``make handoff`` on the final databases, and the scan
-chain lengths from ``make bist-sim-scan`` on the final netlists.
+Every figure here comes from release 1.3, on the 4,103.04 x 1,028.16 um outline. Its base layers are those of
+release 1.2 with spare cells added at both levels, the partition of release 1.1 (the timing ECO of release
+1.0) and the top of release 1.2 (a functional ECO of the memory BIST on 1.1's top). Its top then carries a
+metal-only ECO. No release moved a port, a pin or the outline, and sign-off compared each with the one before.
+The partition's sign-off ``cbe_core_spare`` and the top's ``cbe_top_metal`` passed on the kit's cell views
+(revision 0.1.4) and sign-off's extraction (``runs/spare_1.rst``). The pin positions and the slack figures come
+from ``make handoff`` on the final databases, and the scan chain lengths from ``make metal-sim-scan`` on the
+final netlists.
+
+What changed in release 1.3
+---------------------------
+
+Nothing changed at the ports, in the timing views' arcs, in the scan chains or in how the SoC runs the BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3
+   * - spare cells
+     - 69 modules in the partition on VDD_SW and 10 in the top on VDD_AON, 1,106 cells in all, described
+       under Spare cells below
+   * - ``bist_enable``
+     - its hold term reads the register's output, no longer a branch of the ``A_BIST_EN`` tree, so a stuck
+       branch fails the BIST naming only the macros behind it
+   * - utilization over both levels
+     - 52.60%, was 52.07%
 
 What changed in release 1.2
 ---------------------------
@@ -402,6 +423,62 @@ The encoder gets eight mask bits a byte, bit j of byte b for cell 8b + j. It sho
 ``tlast`` marks only a complete frame, and a cut frame ends with a partial byte whose missing bits are 0 and which
 has no ``tlast``. It may stall the stream as long as it likes. The block then stops taking cells and loses
 nothing, but ``pd_ack`` waits for the stall to end.
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a late logic fix changes metal masks only. The
+specification gives the plan under Spare cells. Each module holds two ``nand2``, two ``nor2``, two ``inv``, an
+``a21oi``, an ``o21ai``, a ``mux2``, an ``xor2``, a ``buf_2``, a ``buf_4`` and two ``sdfrbpq_1`` scan flops with
+reset, with every input tied low through five ``tielo`` cells of its own and every output open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 14 36
+
+   * - Level
+     - Supply
+     - Modules
+     - Spares
+     - Every register within
+   * - partition
+     - VDD_SW
+     - 69, a 23 by 3 grid
+     - 966
+     - 166.4 um of a module (bound 170)
+   * - top
+     - VDD_AON
+     - 10, channels and east block
+     - 140
+     - 439.1 um of a module (bound 480)
+
+The tables ``runs/spares/core.csv`` and ``runs/spares/top.csv`` give every spare's name, cell, place and
+supply. Names begin ``spare_MM_``, with MM the module, and ``runs/spare_core.png`` and ``runs/metal_top.png``
+mark the modules. A fix in the partition takes spares on VDD_SW, and one in the always-on logic takes the
+top's, since a spare of the other domain would cross the isolation. Spares, tie cells and tie nets are
+``dont_touch``, so repair neither uses nor removes them, and the spare flops are in no scan chain until a
+fix stitches one in.
+
+Metal-only changes
+==================
+
+A change to the logic that the spares can make is a list of edits, and ``eco/metal/edit.tcl`` applies it to
+the top's base database. Each line moves one pin to another net (``connect INSTANCE PIN NET``) or makes a new
+net for a spare's output (``net NAME``). A spare's input comes off its tie net the same way. The first list,
+``eco/metal/edits/1_bist_enable_hold.txt``, is one line long.
+
+#. Write the list under ``eco/metal/edits``, with a comment that gives the reason. Lists apply in name order.
+#. ``make metal`` applies it. The script cuts each moved pin's branch out of its old net's wires and routes
+   only the nets that pins joined, with every cell, place and fill cell unchanged. It stops on a router mark
+   that names an edited net or on an antenna violation.
+#. ``make metal-masks`` compares the routing with the base and lists the masks that changed. It fails if any
+   cell changed or a net outside the list was rerouted.
+#. ``signoff/cbe_top_metal.toml`` holds the base layers, the logic and every unchanged mask under ``[frozen]``.
+   The masks that a new list changes leave ``layers``, and nothing else does.
+
+The first change touched Metal1, Via1, Metal2, Via2 and Metal3, so a chip team orders those five masks and
+keeps the other eight. For the partition the same procedure needs a list for its database and its own
+configuration, which release 1.3 does not have yet.
 
 Hand-off views
 ==============

@@ -101,3 +101,39 @@ cbe_top_eco,setup_slack_ns,0.473907
 cbe_top_eco,synth_cells,3208
 cbe_top_eco,timed_endpoints,13179
 cbe_top_eco,wire_length_um,593156
+cbe_top_metal,bench_frame_cycles,1024
+cbe_top_metal,bench_mask_latency_cycles,11
+cbe_top_metal,bench_sweep_end_ns,96258
+cbe_top_metal,bench_sweep_start_ns,78459.3
+cbe_top_metal,cell_area_um2,147560
+cbe_top_metal,core_area_um2,4.14585e+06
+cbe_top_metal,die_area_um2,4.21858e+06
+cbe_top_metal,die_aspect_ratio,3.99066
+cbe_top_metal,excepted_endpoints,1230
+cbe_top_metal,exceptions,16
+cbe_top_metal,hold_slack_ns,0.094744
+cbe_top_metal,max_delays_ns,8.695
+cbe_top_metal,period_ns,8.695
+cbe_top_metal,power_mw,126.387
+cbe_top_metal,setup_slack_ns,0.412888
+cbe_top_metal,synth_cells,3245
+cbe_top_metal,timed_endpoints,13305
+cbe_top_metal,wire_length_um,618354
+cbe_top_spare,bench_frame_cycles,1024
+cbe_top_spare,bench_mask_latency_cycles,11
+cbe_top_spare,bench_sweep_end_ns,96258
+cbe_top_spare,bench_sweep_start_ns,78459.3
+cbe_top_spare,cell_area_um2,147560
+cbe_top_spare,core_area_um2,4.14585e+06
+cbe_top_spare,die_area_um2,4.21858e+06
+cbe_top_spare,die_aspect_ratio,3.99066
+cbe_top_spare,excepted_endpoints,1230
+cbe_top_spare,exceptions,16
+cbe_top_spare,hold_slack_ns,0.094744
+cbe_top_spare,max_delays_ns,8.695
+cbe_top_spare,period_ns,8.695
+cbe_top_spare,power_mw,126.387
+cbe_top_spare,setup_slack_ns,0.412888
+cbe_top_spare,synth_cells,3245
+cbe_top_spare,timed_endpoints,13305
+cbe_top_spare,wire_length_um,618364

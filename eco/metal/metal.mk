@@ -68,9 +68,25 @@ clean::
 METAL_STA_VARIABLES := $(subst $(ECO_CHECKS_STA),$(METAL)/sta,$(subst $(ECO_CORE)/,$(SPARE_CORE)/,$(subst \
     $(ECO_TOP)/,$(METAL_TOP)/,$(ECO_CHECKS_STA_VARIABLES))))
 .PHONY: metal-flat-timing metal-clock-report metal-utilization
-metal-flat-timing metal-clock-report metal-utilization: metal-%:
+metal-clock-report metal-utilization: metal-%:
 	@rm -f $(METAL)/sta/final/$(subst -,_,$*).txt
 	+$(ECO_CHECKS_MAKE) $* $(METAL_STA_VARIABLES)
+
+# Flat timing reads the netlists without their spares (eco/metal/no_spares.py). The spare flops have no
+# clock by design, and the 1.0 script fails on any unclocked register, as it did on the full netlists.
+METAL_FLAT_NETLISTS := $(METAL)/sta/netlists/core.v $(METAL)/sta/netlists/top.v
+$(METAL)/sta/netlists/core.v: eco/metal/no_spares.py $(SPARE_CORE)/final.v
+	@mkdir -p $(@D)
+	python3 $< $(SPARE_CORE)/final.v $@
+
+$(METAL)/sta/netlists/top.v: eco/metal/no_spares.py $(METAL_TOP)/final.v
+	@mkdir -p $(@D)
+	python3 $< $(METAL_TOP)/final.v $@
+
+metal-flat-timing: $(METAL_FLAT_NETLISTS)
+	@rm -f $(METAL)/sta/final/flat_timing.txt
+	+$(ECO_CHECKS_MAKE) flat-timing $(METAL_STA_VARIABLES) CORE_NETLIST=$(METAL)/sta/netlists/core.v \
+	    TOP_NETLIST=$(METAL)/sta/netlists/top.v
 
 # The gate-level benches of release 1.2 on the 1.3 netlists. The scan flush counts the scan flops without
 # the spares, which are on no chain (eco/metal/sim_netlist.py).

@@ -141,3 +141,13 @@ spare-check: $(SPARE_CORE)/reports/spares.csv $(SPARE_TOP)/reports/spares.csv
 
 clean::
 	rm -rf $(SPARE)
+
+# The committed copies of the spare tables, with the line that names their generator
+.PHONY: spare-records
+spare-records: $(SPARE_CORE)/reports/spares.csv $(SPARE_TOP)/reports/spares.csv
+	@mkdir -p runs/spares
+	for level in core top; do \
+	    { echo "# Written by eco/spare/spares.tcl from build/spare/$$level/final.odb (make spare-check spare-records)"; \
+	      cat $(SPARE)/$$level/reports/spares.csv; } > runs/spares/$$level.csv; \
+	    cp $(SPARE)/$$level/reports/spares.rst runs/spares/$$level.rst; \
+	done
