@@ -41,41 +41,50 @@ top 2 probe 3          ECO          -1.726      -7.100      +0.054     n/a      
 top 2 tree             clock tree   +0.208      0.000       +0.050     n/a       n/a     n/a             top_route_2.rst
 top 2 detail           detail rte   +0.540      0.000       -0.070     8         0       n/a             top_route_2.rst
 top 2 ECO              ECO          +0.544      0.000       +0.057     n/a       0       129,168         top_route_2.rst
-top sign-off 2         sign-off     slack PASS  n/a         slack PASS n/a       n/a     129,168         signoff_2.rst (electrical, clocks)
-core 3 run 8            sign-off     +0.167      n/a         +0.037     0         0       716,900         closure_3.rst (clk port open, sdc, mutants)
-core 3 run 9            sign-off     +0.150      n/a         +0.033     0         0       720,300         closure_3.rst (stale pending rows only)
-core 3 run 10           sign-off     n/a         n/a         n/a        n/a       n/a     720,300         closure_3.rst (routing, lvs, parasitics PASS)
-top 3 dev tree          clock tree   -0.372      -0.874      +0.125     n/a       n/a     n/a             closure_3.rst (estimates)
-top 3 dev global        global rte   +0.036      0.000       +0.169     0         n/a     n/a             closure_3.rst (873, then 2, then 0)
-top 3 dev detail        detail rte   +0.981      0.000       -0.176     0         n/a     n/a             closure_3.rst
-top 3 dev ECO           ECO          +0.960      0.000       +0.050     n/a       n/a     n/a             closure_3.rst (clk port open)
-core 4 run 11           sign-off     +0.169      n/a         +0.029     0         0       720,540         closure_4.rst (PASS, empty build)
-top 4 first global      global rte   -5.429      n/a         n/a        0         n/a     n/a             closure_4.rst (routes before repair)
-top 4 first detail      detail rte   n/a         n/a         n/a        0         6       n/a             closure_4.rst (clk pin spacing, stopped)
-top 4 run 3 global      global rte   +0.830      0.000       -0.073     0         n/a     n/a             closure_4.rst (routes before repair)
-top 4 run 3 detail      detail rte   +0.898      0.000       -0.149     0         0       n/a             closure_4.rst
-top 4 run 3 ECO         ECO          +0.899      0.000       +0.054     n/a       0       140,060         closure_4.rst
-top sign-off 3          sign-off     +0.932      n/a         +0.082     n/a       0       140,060         closure_4.rst (names, port skew, rows)
-top 4 run 4 ECO         ECO          +0.381      0.000       +0.044     n/a       0       142,050         closure_4.rst
-top sign-off 4          sign-off     +0.461      n/a         +0.046     n/a       0       142,050         closure_4.rst (stale rows only)
-top 4 run 5 global      global rte   +0.901      0.000       -0.070     0         n/a     n/a             closure_4.rst
-top 4 run 5 detail      detail rte   +0.351      0.000       -0.147     0         0       n/a             closure_4.rst
-top 4 run 5 ECO         ECO          +0.382      0.000       +0.043     n/a       0       142,080         closure_4.rst
-top sign-off 5          sign-off     +0.460      n/a         +0.044     n/a       0       142,080         closure_4.rst (PASS)
-eco 1 start partition   sign-off     -0.146      n/a         +0.026     n/a       n/a     720,540         eco_1.rst (kit's views on 1.0)
-eco 1 start top         sign-off     +0.382      n/a         +0.023     n/a       n/a     142,080         eco_1.rst (clock slew 151.7 ps)
-eco 1 dev partition     ECO          +0.120      n/a         +0.016     n/a       0       n/a             eco_1.rst (output hold, two rounds)
-eco 1 dev flat          flat         +0.183      n/a         +0.019     n/a       n/a     n/a             eco_1.rst (top hold margin 0.06)
-eco 1 partition         ECO          +0.119      n/a         +0.041     n/a       0       722,467         eco_1.rst (one round)
-eco 1 partition run 2   sign-off     +0.118      n/a         +0.041     n/a       0       722,467         eco_1.rst (PASS, --record)
-eco 1 top               ECO          +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (one round)
-eco 1 top run 1         sign-off     +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (PASS, --record)
-eco 1 flat              flat         +0.184      n/a         +0.063     n/a       n/a     n/a             eco_1.rst (make eco-flat-timing)
-bist 1 patch 1          ECO          +0.426      n/a         +0.095     n/a       0       n/a             bist_1.rst (clock-gate leaf, 0.715 ns)
-bist 1 top run 1        sign-off     n/a         n/a         n/a        n/a       0       n/a             bist_1.rst (frozen list empty)
-bist 1 patch 2          ECO          +0.416      n/a         +0.095     n/a       0       n/a             bist_1.rst (controller's leaves)
-bist 1 top run 3        sign-off     +0.416      n/a         +0.095     n/a       0       144,780         bist_1.rst (PASS, --record)
-bist 1 flat             flat         +0.184      n/a         +0.062     n/a       n/a     n/a             bist_1.rst (make bist-flat-timing)
+top sign-off 2         sign-off     slack PASS  n/a         PASS       n/a       n/a     129,168         signoff_2.rst (electrical, clocks)
+core 3 run 8           sign-off     +0.167      n/a         +0.037     0         0       716,900         closure_3.rst (clk port open, sdc, mutants)
+core 3 run 9           sign-off     +0.150      n/a         +0.033     0         0       720,300         closure_3.rst (stale pending rows only)
+core 3 run 10          sign-off     n/a         n/a         n/a        n/a       n/a     720,300         closure_3.rst (routing, lvs, parasitics PASS)
+top 3 dev tree         clock tree   -0.372      -0.874      +0.125     n/a       n/a     n/a             closure_3.rst (estimates)
+top 3 dev global       global rte   +0.036      0.000       +0.169     0         n/a     n/a             closure_3.rst (873, then 2, then 0)
+top 3 dev detail       detail rte   +0.981      0.000       -0.176     0         n/a     n/a             closure_3.rst
+top 3 dev ECO          ECO          +0.960      0.000       +0.050     n/a       n/a     n/a             closure_3.rst (clk port open)
+core 4 run 11          sign-off     +0.169      n/a         +0.029     0         0       720,540         closure_4.rst (PASS, empty build)
+top 4 first global     global rte   -5.429      n/a         n/a        0         n/a     n/a             closure_4.rst (routes before repair)
+top 4 first detail     detail rte   n/a         n/a         n/a        0         6       n/a             closure_4.rst (clk pin spacing, stopped)
+top 4 run 3 global     global rte   +0.830      0.000       -0.073     0         n/a     n/a             closure_4.rst (routes before repair)
+top 4 run 3 detail     detail rte   +0.898      0.000       -0.149     0         0       n/a             closure_4.rst
+top 4 run 3 ECO        ECO          +0.899      0.000       +0.054     n/a       0       140,060         closure_4.rst
+top sign-off 3         sign-off     +0.932      n/a         +0.082     n/a       0       140,060         closure_4.rst (names, port skew, rows)
+top 4 run 4 ECO        ECO          +0.381      0.000       +0.044     n/a       0       142,050         closure_4.rst
+top sign-off 4         sign-off     +0.461      n/a         +0.046     n/a       0       142,050         closure_4.rst (stale rows only)
+top 4 run 5 global     global rte   +0.901      0.000       -0.070     0         n/a     n/a             closure_4.rst
+top 4 run 5 detail     detail rte   +0.351      0.000       -0.147     0         0       n/a             closure_4.rst
+top 4 run 5 ECO        ECO          +0.382      0.000       +0.043     n/a       0       142,080         closure_4.rst
+top sign-off 5         sign-off     +0.460      n/a         +0.044     n/a       0       142,080         closure_4.rst (PASS)
+eco 1 start partition  sign-off     -0.146      n/a         +0.026     n/a       n/a     720,540         eco_1.rst (kit's views on 1.0)
+eco 1 start top        sign-off     +0.382      n/a         +0.023     n/a       n/a     142,080         eco_1.rst (clock slew 151.7 ps)
+eco 1 dev partition    ECO          +0.120      n/a         +0.016     n/a       0       n/a             eco_1.rst (output hold, two rounds)
+eco 1 dev flat         flat         +0.183      n/a         +0.019     n/a       n/a     n/a             eco_1.rst (top hold margin 0.06)
+eco 1 partition        ECO          +0.119      n/a         +0.041     n/a       0       722,467         eco_1.rst (one round)
+eco 1 partition run 2  sign-off     +0.118      n/a         +0.041     n/a       0       722,467         eco_1.rst (PASS, --record)
+eco 1 top              ECO          +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (one round)
+eco 1 top run 1        sign-off     +0.474      n/a         +0.089     n/a       0       142,835         eco_1.rst (PASS, --record)
+eco 1 flat             flat         +0.184      n/a         +0.063     n/a       n/a     n/a             eco_1.rst (make eco-flat-timing)
+bist 1 patch 1         ECO          +0.426      n/a         +0.095     n/a       0       n/a             bist_1.rst (clock-gate leaf, 0.715 ns)
+bist 1 top run 1       sign-off     n/a         n/a         n/a        n/a       0       n/a             bist_1.rst (frozen list empty)
+bist 1 patch 2         ECO          +0.416      n/a         +0.095     n/a       0       n/a             bist_1.rst (controller's leaves)
+bist 1 top run 3       sign-off     +0.416      n/a         +0.095     n/a       0       144,780         bist_1.rst (PASS, --record)
+bist 1 flat            flat         +0.184      n/a         +0.062     n/a       n/a     n/a             bist_1.rst (make bist-flat-timing)
+spare 1 core           base         +0.120      n/a         +0.040     n/a       0       741,621         spare_1.rst (966 spares, 345 ties)
+spare 1 core run 2     sign-off     +0.120      n/a         +0.041     n/a       0       741,621         spare_1.rst (PASS, --release)
+spare 1 top            base         +0.413      n/a         +0.095     n/a       0       147,560         spare_1.rst (140 spares, 50 ties)
+spare 1 top run 1      sign-off     +0.413      n/a         +0.095     n/a       0       147,560         spare_1.rst (PASS, --record)
+metal 1 edit 1         metal ECO    n/a         n/a         n/a        n/a       0       n/a             spare_1.rst (13 nets, masks FAIL)
+metal 1 edit 2         metal ECO    n/a         n/a         n/a        n/a       37      n/a             spare_1.rst (2 nets, Metal1 to Metal5)
+metal 1 edit 3         metal ECO    +0.413      n/a         +0.095     n/a       37      147,560         spare_1.rst (2 nets, Metal1 to Metal3)
+metal 1 top run 1      sign-off     +0.413      n/a         +0.095     n/a       0       147,560         spare_1.rst (PASS, --record)
+metal 1 flat           flat         +0.184      n/a         +0.066     n/a       n/a     n/a             spare_1.rst (make metal-flat-timing)
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 
 Core place 3 is the partition with every slice's op pipeline kept apart, after the fixes of the two records

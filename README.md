@@ -8,81 +8,94 @@ SRAMs on the always-on supply, while the datapath sits in a hardened partition o
 switches off between frames. The specification is [doc/specification.rst](doc/specification.rst), and
 every port and register is in [doc/interface.rst](doc/interface.rst).
 
-![Top level after routing](runs/top_bist.png)
+![Top level of release 1.3 with its spare modules](runs/metal_top.png)
 
-The picture shows the top of release 1.2 after its ECO: group A macros along the north edge, group B along the
-south edge, the partition in the central band and the east block at the right. The routed 1.0 partition alone
-is in [runs/core_route.png](runs/core_route.png), which release 1.1's ECO changed only by 108 cells.
+The picture shows the top of release 1.3: group A macros along the north edge, group B along the south edge,
+the partition in the central band and the east block at the right. The red boxes are the top's ten spare
+modules. The partition with its 69 modules is in [runs/spare_core.png](runs/spare_core.png), and the routed
+1.0 partition alone in [runs/core_route.png](runs/core_route.png).
 
 ## Status
 
-Release 1.2 is a functional ECO of the memory BIST on the routed top of release 1.1. In 1.1 the BIST's compare
-strobe came from the same buffer tree as the macros' `A_BIST_MEN`, so a branch held at 0 stopped both the
-March at its macros and their comparisons, and the status read a pass. In 1.2 the strobe, the capture
-registers' BIST strobe and the expected data come from registers that drive no macro pin, and `bist_pass`
-also needs every one of the March's 2,560 comparisons. The partition is release 1.1's, unchanged.
+Release 1.3 puts spare cells into the base layers of both levels and makes its first logic fix in metal
+alone. The partition (release 1.1's, the timing ECO of 1.0) and the top (release 1.2's, the functional ECO of
+the memory BIST) each carry spare modules of 14 kit cells on their own supply, about 2% of their logic cells.
+The metal-only ECO then feeds `bist_enable`'s hold term from the register's output instead of a branch of the
+`A_BIST_EN` tree, which changes Metal1 to Metal3 and their two via masks and holds the other eight.
 
-The design is **signed off** as release 1.2. The top passes sign-off of `signoff/cbe_top_bist.toml` (SIGNOFF
-PASS, 31 checks, in a `--record` run) on the patched RTL and bench, with the lock compared and nothing pending,
-and the partition passes its 1.1 configuration `signoff/cbe_core_eco.toml` (SIGNOFF PASS, 30 checks) on the
-same build. Sign-off's frozen check holds ports, pins, pin order, outline, placement and clock tree to 1.1,
-with the 35 swept cells and 14 new registers excepted by name. Our own checks pass on the 1.2 databases,
-except two rows of the stuck-net campaign listed under Open items.
+The design is **signed off** as release 1.3. The partition passes `signoff/cbe_core_spare.toml` with
+`--release` (SIGNOFF PASS, 30 checks), and the release top passes `signoff/cbe_top_metal.toml` with `--release`
+(SIGNOFF PASS, 32 checks), both against their recorded figures, with the lock compared and nothing pending. The top's frozen check keeps the base
+layers, the logic, ports, pins, pin order, outline, clock tree and eight metal and via layers of the base.
+The base top passes `signoff/cbe_top_spare.toml` too (SIGNOFF PASS, 31 checks).
 
 | Release | Commit | Built from | Signed off with |
 |---|---|---|---|
-| 1.2 | `b8f5257` (patches, patch script and make targets), documents and records in later commits | 1.1's top database and the patched RTL, `make bist` | `signoff/cbe_top_bist.toml` with the partition's 1.1 configuration |
+| 1.3 | `37214eb` (spare insertion, metal ECO and their make targets), later commits for records, own checks and documents | 1.1's partition and 1.2's top, `make spare metal` | `signoff/cbe_core_spare.toml` and `signoff/cbe_top_metal.toml` |
+| 1.2 | `b8f5257` (patches, patch script and make targets), documents and records up to `ab5c5b7` | 1.1's top database and the patched RTL, `make bist` | `signoff/cbe_top_bist.toml` with the partition's 1.1 configuration |
 | 1.1 | `0bd5779` (flow and ECO), documents and records up to `b5471ed` | 1.0's databases, then `make eco` | the kit's cell Liberty 0.1.4 and sign-off's extraction |
 | 1.0 | `f2fe996` (design and flow of `1b68c69`) | RTL, `make core top` | the flow platform's cell Liberty 0.1.3, sign-off's default |
 
-The figures below are release 1.2's, from top sign-off run 3 (`--record`) of `signoff/cbe_top_bist.toml` and the
-partition's 1.1 sign-off on the same build, and from our own checks on it. `runs/bist_1.rst` gives the
-starting point, each problem on the way and the figures before and after.
+The figures below are release 1.3's, from the sign-off runs of `cbe_core_spare` and `cbe_top_metal` on one
+build and from our own checks on it. `runs/spare_1.rst` gives the starting point, the spare plan and how it
+was placed, each problem on the way, the masks that the metal-only ECO changed and the figures before and
+after.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition (1.1) | 115 MHz (8.695 ns), every corner with OCV; the ECO's margins of +0.05 ns setup at the slow corner and +0.02 ns hold | +0.118 ns setup (slow), +0.041 ns hold (fast) | `cbe_core_eco` sign-off |
-| Core clock, top level | same | +0.416 ns setup (slow), +0.095 ns hold (fast), every mode | `cbe_top_bist` sign-off |
-| Core clock, both levels flat | same | +0.184 ns setup (slow), +0.062 ns hold (fast), every mode | `make bist-flat-timing` |
-| Clock-pin slew at the typical corner | at most 150 ps | 103.0 ps at the top (47 ps left), 47.9 ps in the partition | `cbe_top_bist` sign-off |
-| Clock arrivals from the mean | at most 0.5 ns, our own check | 0.451 ns at the top (0.049 ns left), 0.455 ns over both levels | `make bist-clock-report` |
+| Core clock, partition | 115 MHz (8.695 ns), every corner with OCV; the ECO's margins of +0.05 ns setup at the slow corner and +0.02 ns hold | +0.120 ns setup (slow), +0.041 ns hold (fast) | `cbe_core_spare` sign-off |
+| Core clock, top level | same | +0.413 ns setup (slow), +0.095 ns hold (fast), every mode | `cbe_top_metal` sign-off |
+| Core clock, both levels flat | same | +0.184 ns setup (slow), +0.066 ns hold (fast), every mode | `make metal-flat-timing` |
+| Clock-pin slew at the typical corner | at most 150 ps | 103.0 ps at the top, 47.9 ps in the partition | sign-off runs |
+| Clock arrivals from the mean | at most 0.5 ns, our own check | 0.458 ns at the top (0.042 ns left), 0.461 ns over both levels | `make metal-clock-report` |
 | Throughput, plain frame | one cell per cycle (1,024 cycles a frame) | 1,024 cycles | bench, every run |
 | Latency, cell in to mask byte out | at most 12 cycles | 11 from acceptance on every byte the output did not hold back, 12 at most over all runs | bench figure `mask_latency_cycles` |
 | Size | about 32,000 cells, an estimate until trial synthesis; locked limits 56,000 partition and 8,000 top cells | 47,993 partition cells and 3,245 top cells from synthesis | sign-off runs |
-| Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (aspect 3.991, 4.219 mm2), 52.07% over both levels | `make bist-utilization` |
-| Static IR drop, each rail | 0.8% per level at workload power | partition 0.753% (VDD_SW) at 55.4 mW, top 0.500% at 126.4 mW, both fed at the chip's taps | sign-off runs |
-| Memory BIST | BIST on the final netlist, and a failing status for every stuck BIST control | PASS on all ten macros; 53 of 55 stuck nets fail the status with exactly their macros, 2 fail it naming all ten (Open items); 1.1 read a pass on 7 of 53 | `make bist-sim-bist bist-faults` |
+| Outline | 4:1, 52% utilization | 4,103.04 x 1,028.16 um (aspect 3.991, 4.219 mm2), 52.60% over both levels with the spares | `make metal-utilization` |
+| Static IR drop, each rail | 0.8% per level at workload power | partition 0.751% (VDD_SW) at 55.4 mW, top 0.500% (VSS) at 126.4 mW, both fed at the chip's taps | sign-off runs |
+| Spare cells | about 2% of each level's cells, each domain its own | 966 on VDD_SW (2.01%), 140 on VDD_AON (2.13%); every register within 166.4 um and 439.1 um of a module | `make spare-check` |
+| Metal-only ECO | no cell added, removed or moved; only the masks that the change needs | 0 cells changed; Metal1, Via1, Metal2, Via2 and Metal3 changed, eight masks held | `make metal-masks`, `cbe_top_metal` frozen |
+| Memory BIST | BIST on the final netlist, and a failing status for every stuck BIST control | PASS on all ten macros; all 55 stuck nets fail the status with exactly their macros, the two `A_BIST_EN` branches that 1.2 listed as misses now naming `u_code_a[3]` and `u_code_b[3]` | `make metal-sim-bist metal-faults` |
 
 ### Sign-off runs
 
 | Configuration, database | Verdict | Notes | Run |
 |---|---|---|---|
-| `cbe_top_bist`, 1.2 | SIGNOFF PASS, 31 passed | `--record`; frozen with 35 swept and 14 new cells excepted, equivalence with the patched synthesis, mutants 29 of 30 and 20 of 20, drc with the kit's extra rules, lvs | top BIST run 3 |
-| `cbe_top_bist`, 1.2 | SIGNOFF FAIL on `frozen` alone | an antenna diode named under `except` is not a change that frozen counts | top BIST run 2, stopped and run again as 3 |
-| `cbe_top_bist`, first 1.2 layout | SIGNOFF FAIL on `frozen` alone | empty `except`; this layout was then replaced (`runs/bist_1.rst`) | top BIST run 1 |
-| `cbe_core_eco`, 1.1 | SIGNOFF PASS, 30 passed | the partition of 1.2, rebuilt, with 1.1's figures | this build |
-| `cbe_top_bist`, 1.2, platform's views | timing only, PASS | +0.494 ns setup, +0.103 ns hold | `--only timing -D cells=...` |
+| `cbe_core_spare`, 1.3 partition | SIGNOFF PASS, 30 passed | `--release`, record compared; frozen with `spare_*` excepted; mutants 29 of 30 and 19 of 20 | partition spare run 2 |
+| `cbe_core_spare`, 1.3 partition | SIGNOFF PASS, 29 passed | `--record` | partition spare run 1 |
+| `cbe_top_metal`, 1.3 top | SIGNOFF PASS, 32 passed | `--release`, record compared | top metal run 2 |
+| `cbe_top_metal`, 1.3 top | SIGNOFF PASS, 31 passed | `--record`; frozen keeps `base_layers`, `logic` and eight layers with no `except`; equivalence with 1.2's patched synthesis; drc with the kit's extra rules | top metal run 1 |
+| `cbe_top_spare`, 1.3 base top | SIGNOFF PASS, 31 passed | `--record`; frozen from 1.2's top with `spare_*` excepted | top spare run 1 (`make signoff-base`) |
+| `cbe_top_metal`, platform's views | timing only, PASS, +0.491 ns setup, +0.103 ns hold | `--only timing -D cells=...` | top metal platform run |
 
 ### Our own checks
 
-| Check | Result on the 1.2 databases | Run |
+| Check | Result on the 1.3 databases | Run |
 |---|---|---|
-| Ports reached by their nets, final DEF | PASS, 74 top ports | `scripts/check_pins.py`, in `make bist` |
-| Flat timing over both levels, every mode and corner | PASS, +0.184 ns setup (slow), +0.062 ns hold (fast), every driver annotated | `make bist-flat-timing` |
-| Clock arrivals within 0.5 ns of each clock's mean | PASS, worst 0.451 ns on the top, 0.455 ns over both levels | `make bist-clock-report` |
-| Utilization over both levels | PASS, 52.07% | `make bist-utilization` |
-| Compare path apart from the BIST pin fan-outs | PASS, none of 141 nets shared; release 1.1 FAILS with 10 shared nets | `make bist-compare-check`, `bist-compare-check-before` |
-| Each BIST control net held at 0 | 53 of 55 PASS, 2 FAIL (Open items); 1.1: 7 escapes reading a pass | `make bist-faults`, `bist-faults-before` |
-| Scan flush | PASS, 11 chains, 5,698 registers, chain 8 now 445 | `make bist-sim-scan` |
-| Four-state reset | PASS, 95 signals known in every cycle after `rst_n` | `make bist-sim-reset` |
-| Memory BIST | PASS on all ten macros, status `000c` | `make bist-sim-bist` |
-| Power cycle, mid-frame, with the masks after resume | PASS | `make bist-sim-power` |
-| Hand-off views and SDC | every view built from 1.1's partition and 1.2's top; each resolved SDC equals its original at every corner and port | `make handoff` |
+| Ports reached by their nets, final DEF | PASS, 74 top ports and 1,284 partition ports | `scripts/check_pins.py`, in `make spare metal` |
+| Spare cells: ties, supplies, domains, keep, distance | SPARES PASS at both levels and on the release top | `make spare-check metal-spares` |
+| Masks changed by the metal-only ECO | MASKS PASS, 2 nets, 5 masks, 0 cells | `make metal-masks` |
+| Flat timing over both levels, every mode and corner | PASS, +0.184 ns setup (slow), +0.066 ns hold (fast); netlists without spares | `make metal-flat-timing` |
+| Clock arrivals within 0.5 ns of each clock's mean | PASS, worst 0.458 ns on the top, 0.461 ns over both levels | `make metal-clock-report` |
+| Utilization over both levels | PASS, 52.60% | `make metal-utilization` |
+| Each BIST control net held at 0 | PASS, 55 of 55, each naming exactly its macros | `make metal-faults` |
+| Scan flush | PASS, 11 chains, 5,698 registers, spares on no chain | `make metal-sim-scan` |
+| Four-state reset | PASS, 95 signals known in every cycle after `rst_n` | `make metal-sim-reset` |
+| Memory BIST | PASS on all ten macros, status `000c` | `make metal-sim-bist` |
+| Power cycle, mid-frame, with the masks after resume | PASS | `make metal-sim-power` |
+| Compare strobe held at 0, root and branches | STROBE_ROW | `make metal-strobe-faults` |
+| Test coverage at the macro pins | COVERAGE_ROW | `make coverage` |
 
-The planted faults of the benches ran on the final 1.2 netlists (`make bist-sim-broken`), and each failed as it
-must: two exchanged scan inputs, a reset tied off, the clamp and the write-through of the power bench, and the
-three `A_DOUT` faults, each named by its macro alone (`0044`, `0204`, `2004`). The power cycle passed
-(`make bist-sim-power`). The proofs (`make bist-proofs`) and their broken input ran on the RTL.
+Each check of our own that is new in 1.3 was seen to fail on a bad input: `eco/spare/tests/spares_checks.sh`
+plants nine faults in the partition and eleven in the top, `make metal-masks-broken` allows only one of the
+two edited nets, `make metal-sim-count-broken` counts spares on netlists that have none, and the coverage
+targets have their own (`eco/coverage/README.rst`).
+
+### Release 1.2
+
+Release 1.2 is commit `b8f5257`, with its records up to `ab5c5b7`. `make bist` rebuilds its top from 1.1's,
+and `make signoff-1.2` still runs its sign-off and our checks on 1.2 (`eco/bist/signoff.sh`). It signed off
+with SIGNOFF PASS at +0.416 ns setup and +0.095 ns hold on the top (`runs/bist_1.rst`).
 
 ### Release 1.1
 
@@ -116,15 +129,22 @@ the layout pictures without a display.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model checks, the five sign-off configurations read by `signoff validate`, bench and mutants through `signoff` for 1.0 and for 1.2's patched copy, the partition through global placement, the early sign-off of both levels and the floorplan target check |
+| `make test` | the CI test: model checks, the mask comparison's unit tests, the eight sign-off configurations read by `signoff validate`, bench and mutants through `signoff` for 1.0 and for 1.2's patched copy, the partition through global placement, the early sign-off of both levels and the floorplan target check |
 | `make core` | the partition from RTL to its routed database, GDS, abstract views and pictures |
 | `make top` | the top level to its routed database and GDS around the partition's views |
 | `make eco` | the timing ECO of both levels on the 1.0 databases, in `build/eco` (release 1.1) |
 | `make bist` | the functional ECO of the top on 1.1's database, in `build/bist/top` (release 1.2) |
 | `make bist-source` | the patched RTL and benches of release 1.2 in `build/bist/src` |
-| `make signoff` | builds 1.0, 1.1 and 1.2, then signs off the partition's 1.1 configuration and the top's 1.2 configuration and runs our own checks on 1.2, one line a check (`eco/bist/signoff.sh`) |
-| `make signoff-1.1` | the sign-off of releases 1.0 and 1.1 at both levels with our checks on 1.1, as release 1.1 ran it |
-| `make handoff` | the hand-off views of both levels, from 1.1's partition and 1.2's top, in `build/handoff` |
+| `make spare` | the spare cells in 1.1's partition and 1.2's top, with the partition's views, in `build/spare` (release 1.3's base layers) |
+| `make metal` | the metal-only ECO of `eco/metal/edits` on the base top, in `build/metal/top` (release 1.3) |
+| `make signoff` | builds 1.0 to 1.3, then signs off the partition's and the top's 1.3 configurations with `--release` and runs our own checks on 1.3, one line a check (`scripts/release_signoff.sh eco/metal/signoff.txt`) |
+| `make signoff-base` | the sign-off of 1.3's base top, which `make signoff` leaves out; it reads the partition's sign-off report, so it runs after that |
+| `make signoff-1.2`, `make signoff-1.1` | the sign-off of releases 1.2 and 1.1 with our checks on them, as those releases ran it |
+| `make handoff` | the hand-off views of both levels, from 1.3's partition and top, in `build/handoff` |
+| `make spare-check metal-spares metal-masks` | the spare checks on both levels and the release top, and the mask comparison of the metal-only ECO |
+| `make metal-flat-timing metal-clock-report metal-utilization` | flat timing, clock arrivals and utilization over 1.3's partition and top |
+| `make metal-sim-scan metal-sim-reset metal-sim-power metal-sim-bist metal-faults` | the gate-level benches and the stuck-net campaign of 1.2 on the 1.3 netlists |
+| `make metal-strobe-faults coverage` | the compare strobe held at 0, and the coverage campaign at the macro pins, which `make signoff` leaves out for its time (`eco/coverage/README.rst`) |
 | `make bist-flat-timing bist-clock-report bist-utilization` | flat timing, clock arrivals and utilization over 1.1's partition and 1.2's top; with `eco-` on 1.1, without either on 1.0 |
 | `make bist-sim bist-sim-broken` | the scan flush, four-state reset, power-cycle and BIST simulations of the 1.2 netlists, and their planted faults |
 | `make bist-faults bist-compare-check` | each net of the BIST control fan-outs held at 0 in turn, and the structural check of the compare path; with `-before` on 1.1's netlist |
@@ -145,9 +165,9 @@ the layout pictures without a display.
 | `model/` | the bit-exact reference model and the case generator |
 | `constraints/` | SDC per level and mode (`func`, `shift`, and `mbist` at the top) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `geometry.tcl` with the floorplan figures |
-| `eco/` | the timing ECO of release 1.1 and the make targets of our own checks on its databases; in `eco/bist/` release 1.2's patches, patch script, gate-level tests and proofs |
+| `eco/` | the timing ECO of release 1.1 and the make targets of our own checks on its databases; in `eco/bist/` release 1.2's patches, patch script, gate-level tests and proofs; in `eco/spare/`, `eco/metal/` and `eco/coverage/` release 1.3's spare insertion, metal-only ECO with its edit lists, and fault tests |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the CI test and the floorplan and scan target check |
+| `scripts/` | the CI test, the floorplan and scan target check, and the sign-off drivers |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the runs table, run records and layout pictures |
 
