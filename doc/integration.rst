@@ -484,9 +484,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views into ``build/handoff`` from the final databases of both levels. It takes release
-1.2's, the partition from ``build/eco/core`` and the top from ``build/bist/top``, unless ``HANDOFF_CORE`` and
-``HANDOFF_TOP`` name other directories (``build/eco/top`` gives release 1.1's top, and ``build/core`` with
-``build/top`` release 1.0's). The top's Liberty and every slack below are
+1.3's, the partition from ``build/spare/core`` and the top from ``build/metal/top``, unless ``HANDOFF_CORE`` and
+``HANDOFF_TOP`` name other directories (``build/eco/core`` with ``build/bist/top`` gives release 1.2's,
+``build/eco/top`` as the top 1.1's, and ``build/core`` with ``build/top`` release 1.0's). The top's Liberty and every slack below are
 timed with the kit's cell views on parasitics extracted as sign-off extracts them.
 
 .. list-table::
@@ -533,7 +533,7 @@ slack at every corner and the slack through every port must equal the original's
      - Result
    * - top
      - func
-     - 0.4160
+     - 0.4129
      - 0.0947
      - 74
      - same as the original
@@ -545,27 +545,27 @@ slack at every corner and the slack through every port must equal the original's
      - same as the original
    * - top
      - mbist
-     - 0.4160
+     - 0.4129
      - 0.0947
      - 74
      - same as the original
    * - partition
      - func
-     - 0.1186
-     - 0.0409
+     - 0.1199
+     - 0.0405
      - 1,284
      - same as the original
    * - partition
      - shift
-     - 20.4846
-     - 0.0605
+     - 20.4859
+     - 0.0606
      - 1,284
      - same as the original
 
 These figures equal those of the sign-off runs to half a picosecond. On the flow platform's older copy of the
-cell views (revision 0.1.3), which sign-off takes by default, the same databases read +0.416 ns setup and
-+0.044 ns hold in the partition (release 1.1) and +0.494 ns and +0.103 ns at the top (release 1.2), so the
-block holds on both releases of the Liberty.
+cell views (revision 0.1.3), which sign-off takes by default, release 1.1's partition read +0.416 ns setup and
++0.044 ns hold, and release 1.3's top +0.491 ns and +0.103 ns, so the block holds on both releases of the
+Liberty. The partition's spares change no path of it.
 
 ``make handoff-sdc-broken`` raises the top's ``pd_ack`` output delay in the functional copy by 0.1 ns, which
 leaves the worst slack alone, and must fail this check.
@@ -576,8 +576,9 @@ Open items
 Release 1.0's databases (commit ``f2fe996``) were closed on the flow's nominal extraction and signed off with the
 platform's cell views. With the kit's views and sign-off's extraction their partition misses setup by
 0.146 ns, flat hold over both levels misses by 0.015 ns at the typical corner, and eight clock pins of the top
-reach 151.7 ps against 150 ps. Release 1.1 closes all of these, and release 1.2 keeps 1.1's partition and
-fixes a test escape in the top's memory BIST, so a chip team should take 1.2's views.
+reach 151.7 ps against 150 ps. Release 1.1 closes all of these, release 1.2 keeps 1.1's partition and
+fixes a test escape in the top's memory BIST, and release 1.3 adds the spares to both, so a chip team should
+take 1.3's views.
 
 The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
 the SDC of each mode.
