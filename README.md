@@ -173,18 +173,38 @@ the layout pictures without a display.
 
 ## Open items
 
-- Margins left on release 1.2: the clock report's worst arrival 0.451 ns against 0.5 (0.049 ns), the partition's static drop 0.753% against 0.8%, the
-  partition's hold +0.041 ns against the ECO's +0.02 ns.
+- `make signoff` was not run as one command from a clean checkout for release 1.3. Its parts ran one by one
+  on this build (the tables above), and the stages before them came from an earlier build of the same
+  commits. From the stage times of that build, the whole command takes about five hours on this machine
+  (3.4 h to build 1.0 to 1.3, 2 h for its checks in turn), so it did not fit in this session next to the
+  runs above. It stays over the four and a half hours that we aim for, and its checks running in turn are
+  most of the excess.
+- The router reads 37 marks between clock nets with non-default rules and the Metal1 rails in the base top,
+  which sign-off's routing and DRC checks pass. The metal-only ECO therefore stops the router after its
+  first pass and fails on any mark that names an edited net (`runs/spare_1.rst`). The spare insertion ran the
+  router to the end, which reworked 231 partition and 21 top nets besides the tie nets.
+- The spare check knows no spare in use. A later edit list that takes a spare needs the check to learn which
+  spares it used.
+- The metal-only procedure has a configuration for the top only. A fix in the partition needs an edit list
+  for its database, a masks comparison and a `[frozen]` configuration of its own.
+- Flat timing reads the netlists without the spares, since the 1.0 script fails on the spare flops, which
+  have no clock by design. Sign-off times the full netlists.
+- Code that repeats an earlier release's shape: `scripts/release_signoff.sh` the result handling of
+  `scripts/signoff_all.sh` and `eco/bist/signoff.sh`, `eco/metal/edit.tcl` the preamble of
+  `eco/bist/patch.tcl`, and the coverage bench parts of the power and BIST benches. The earlier files are
+  locked with their releases.
+- Margins left on release 1.3: the clock report's worst arrival 0.461 ns against 0.5 (0.039 ns), the
+  partition's static drop 0.751% against 0.8%, the partition's hold +0.041 ns against the ECO's +0.02 ns.
 - Release 1.0's databases miss on the kit's cell views (partition setup -0.146 ns, flat hold -0.015 ns,
   clock-pin slew 151.7 ps). They stay buildable as the 1.0 release, and the integration notes send a chip
-  team to 1.1.
+  team to 1.3.
 - The design is about 50% above the scope's estimate of 32,000 cells at the smallest accepted MAIN_SLOTS
   (47,993 partition cells from synthesis, 38,222 without buffers), within the locked limits. Each slot slice costs about 7,000
   cells, most of it the colour test's multiplier and the per-slice codeword pipeline.
 - The bench's runs take about 23 to 49 s together in Verilator, depending on the machine's load, at or over
   the 40 s that keeps mutant and gate-level runs short. Almost all of it is the matcher's bit-level column
   trees.
-- Mutants: the partition catches 29 of 30 and 19 of 20 control, and the top of release 1.2 catches 29 of 30
+- Mutants: the partition catches 29 of 30 and 19 of 20 control, and the top of releases 1.2 and 1.3 catches 29 of 30
   and 20 of 20 (`--only mutants` runs on the patched copy). The 1.2 bench places every cell of a plain frame on
   its read slot and bounds the first cell's hold after a settings load, which catches a second
   `settings_load` pulse (`!settings_loaded` stuck at 1) and `wait_first[1]` stuck at 0 in `ready_first`.
@@ -195,12 +215,6 @@ the layout pictures without a display.
   clock gate's test enable changes the register only in cycles in which nothing reads it, as a second proof
   shows, so only `make sim-scan` exercises it. Assertions in the RTL cannot help here, since the top's
   mutants run on a flattened netlist without them.
-- Stuck BIST controls: two branches of the `A_BIST_EN` tree also feed `bist_enable`'s own hold logic. Held
-  at 0, they stop the March at every macro, so the status fails and names all ten, not only the two macros
-  behind the branch. `make bist-faults` lists both as misses. Taking the hold term from the register's
-  output ahead of the tree would make them name their two macros.
-- Not claimed for the BIST: nets held at 1, the address and byte-mask pins, and the branches of the data
-  tree, which the campaign does not plant.
 - Icarus does not compile the matcher RTL (function ports with unpacked dimensions), so our four-state
   simulations run on netlists only.
 - Our own flat timing, clock report, scan and power-cycle simulations run from make but not in CI, since
