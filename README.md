@@ -83,7 +83,7 @@ after.
 | Four-state reset | PASS, 95 signals known in every cycle after `rst_n` | `make metal-sim-reset` |
 | Memory BIST | PASS on all ten macros, status `000c` | `make metal-sim-bist` |
 | Power cycle, mid-frame, with the masks after resume | PASS | `make metal-sim-power` |
-| Compare strobe held at 0, root and branches | STROBE_ROW | `make metal-strobe-faults` |
+| Compare strobe held at 0, root and branches | PASS, all 4 nets fail the BIST: the root with no fail bit, each branch with the fail bits of the macros behind it | `make metal-strobe-faults` |
 | Test coverage at the macro pins | COVERAGE_ROW | `make coverage` |
 
 Each check of our own that is new in 1.3 was seen to fail on a bad input: `eco/spare/tests/spares_checks.sh`
