@@ -39,7 +39,7 @@ step_fails() {
 
 step model python3 -m unittest model.test_model
 step bist-source make bist-source
-step release-units python3 -m unittest discover -s eco/metal -p 'test_*.py'
+step release-units bash -c "python3 -m unittest discover -s eco/metal -p 'test_*.py' && python3 -m unittest discover -s eco/coverage -p 'test_*.py'"
 step configurations bash -c 'for level in cbe_core cbe_top cbe_core_eco cbe_top_eco cbe_top_bist cbe_core_spare cbe_top_spare cbe_top_metal; do signoff validate signoff/$level.toml || exit 1; done'
 step signoff-function signoff run signoff/cbe_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top
 step signoff-function-bist signoff run signoff/cbe_top_bist.toml --only lock,design,bench,mutants --out build/ci/signoff-top-bist
