@@ -16,9 +16,10 @@ release 1.2 with spare cells added at both levels, the partition of release 1.1 
 1.0) and the top of release 1.2 (a functional ECO of the memory BIST on 1.1's top). Its top then carries a
 metal-only ECO. No release moved a port, a pin or the outline, and sign-off compared each with the one before.
 The partition's sign-off ``cbe_core_spare`` and the top's ``cbe_top_metal`` passed on the kit's cell views
-(revision 0.1.4) and sign-off's extraction (``runs/spare_1.rst``). The pin positions and the slack figures come
-from ``make handoff`` on the final databases, and the scan chain lengths from ``make metal-sim-scan`` on the
-final netlists.
+(revision 0.1.4) and sign-off's extraction, in one run of ``make signoff`` from a clean checkout
+(``runs/spare_1.rst``, ``runs/release_3.rst``). The pin positions and the slack figures come from ``make
+handoff`` on the final databases, the scan chain lengths from ``make metal-sim-scan`` on the final netlists,
+and the production test figures from ``make coverage`` on them.
 
 What changed in release 1.3
 ---------------------------
@@ -369,8 +370,8 @@ Scan chains
 ===========
 
 Every chain keeps to one clock and one power domain, and every chain shifts at 25 MHz with ``test_mode`` and
-``scan_en`` high. The lengths below are from ``make bist-sim-scan`` on the final netlists of release 1.2, which
-flushed all 11 chains and found 5,698 registers.
+``scan_en`` high. The lengths below are from ``make metal-sim-scan`` on the final netlists of release 1.3, which
+flushed all 11 chains and found 5,698 registers. The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +403,237 @@ flushed all 11 chains and found 5,698 registers.
      - 141
 
 The longest chain has 586 registers. The partition's chain outputs are clamped to 0 unless ``test_mode`` is high.
+
+Production test
+===============
+
+We expect the chip's test program to run three tests on the block, in this order. Scan comes first, since it
+needs nothing but the chains. The memory BIST follows over the ring, as every cold start needs it anyway. The
+functional pattern comes last, because it starts from the lists that a passing BIST leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Test
+     - How it runs
+     - What it covers at the macro pins
+   * - scan
+     - the chip's own patterns over the 11 chains under Scan chains, with ``test_mode`` and ``scan_en`` high
+       while shifting
+     - only the nets that reach a scan flop's ``D`` or ``SCD`` through logic. A macro pin ends every scan path,
+       so most nets between the clamps and the macros are out of its reach.
+   * - memory BIST
+     - the BIST command and status read of Cold start and BIST over the ring, about 49 us
+     - the BIST port of every macro, with a fail bit for each macro behind a stuck net
+   * - functional pattern
+     - the first four frames of our workload case with the street settings (``sweep_period`` 3), with
+       ``m_axis_mask_tready`` high and every mask byte compared with the expected byte, its ``tuser`` and
+       its ``tlast``
+     - the functional port, where a fault changes a mask
+
+The pattern's stimulus and expected bytes come from ``python3 eco/coverage/gen_pattern.py --directory DIR
+--frames 4``, which writes ``beats.hex`` (one input beat a line) and ``expected.hex`` (one mask byte a line)
+from our reference model. Frames 1 to 3 give only foreground, and frame 4, after the sweep of frame 3, is the
+first whose masks depend on the lists. The run takes about 4,096 cell beats after the settings, and a
+tester judges it at the ports alone.
+
+Coverage at the macro pins
+--------------------------
+
+We graded the three tests against single nets stuck at 0 and at 1 between the clamps or the BIST controller
+and the macro pins, on the final netlists of release 1.3 (``make coverage``). Every net of the enable, write
+and read enable fan-outs of both ports is a row, root and branches, and so is every net of the ``A_BIST_EN``
+fan-out. For the address, data and byte-mask buses a seeded script draws one bit of each bus of each macro
+(seed 13). The scan column is a structural query, a net whose logic reaches a scan flop, and the BIST and
+pattern columns are gate-level runs with the fault planted. The full table, with every row and run, is
+``runs/coverage/table.rst`` and ``runs/coverage/table.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 10 10 10 12 10
+
+   * - Pin
+     - Faults
+     - Scan
+     - BIST
+     - Pattern
+     - Caught
+     - No change
+     - Escapes
+   * - ``A_MEN``
+     - 20
+     - 20
+     - 0
+     - 8
+     - 20
+     - 0
+     - 0
+   * - ``A_WEN``
+     - 20
+     - 0
+     - 0
+     - 16
+     - 16
+     - 0
+     - 4
+   * - ``A_REN``
+     - 20
+     - 20
+     - 0
+     - 8
+     - 20
+     - 0
+     - 0
+   * - ``A_ADDR``
+     - 20
+     - 0
+     - 0
+     - 16
+     - 16
+     - 0
+     - 4
+   * - ``A_DIN``
+     - 20
+     - 0
+     - 0
+     - 5
+     - 5
+     - 4
+     - 11
+   * - ``A_BM``
+     - 20
+     - 0
+     - 0
+     - 2
+     - 2
+     - 12
+     - 6
+   * - ``A_BIST_EN``
+     - 20
+     - 6
+     - 10
+     - 10
+     - 20
+     - 0
+     - 0
+   * - ``A_BIST_MEN``
+     - 30
+     - 8
+     - 15
+     - 0
+     - 19
+     - 11
+     - 0
+   * - ``A_BIST_WEN``
+     - 30
+     - 8
+     - 15
+     - 0
+     - 19
+     - 0
+     - 11
+   * - ``A_BIST_REN``
+     - 28
+     - 8
+     - 14
+     - 0
+     - 18
+     - 0
+     - 10
+   * - ``A_BIST_ADDR``
+     - 20
+     - 0
+     - 20
+     - 0
+     - 20
+     - 0
+     - 0
+   * - ``A_BIST_DIN``
+     - 20
+     - 0
+     - 20
+     - 0
+     - 20
+     - 0
+     - 0
+   * - ``A_BIST_BM``
+     - 20
+     - 0
+     - 10
+     - 0
+     - 10
+     - 10
+     - 0
+   * - in all
+     - 288
+     - 70
+     - 104
+     - 65
+     - 205
+     - 37
+     - 46
+
+So each test covers its own part. Scan sees the enables and read enables, which also reach the capture's
+``read_issued`` registers, and the BIST controls near the controller. The BIST catches every fault of its own
+port at 0 and every stuck address and data bit. The pattern catches ``A_BIST_EN`` at 1, which takes the
+functional port away, and most faults of the functional port.
+
+Faults that change nothing
+--------------------------
+
+Of the 37 faults that no test catches and that cannot change what the block does, 22 hold a tie cell's net
+at the tie's own value, which is the fault-free circuit. Eleven are ``A_BIST_MEN`` at 1 on nets that no scan
+flop observes, since a macro acts only with a write or read enable and the March raises ``A_BIST_MEN`` with
+each. Four are bits above bit 4 of the count macros' data and byte mask, which the partition never reads.
+
+Escapes
+-------
+
+The other 46 faults escape all three tests. We list them in four groups, with what would catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Faults
+     - Count
+     - Why they escape, and what would catch them
+   * - ``A_WEN`` at 0 and at 1 of ``u_code_a[1]`` and ``u_code_b[1]``, and their sampled ``A_ADDR`` bits
+     - 8
+     - These macros hold main slot 1, and after the pattern's one sweep no list has a second main codeword,
+       so no mask depends on them. A pattern with more sweep frames that fills slot 1, or a memory test
+       through the functional port, would catch them.
+   * - sampled ``A_DIN`` bits, and ``A_BM`` bits at 0 on codeword macros
+     - 17
+     - A wrong bit in a colour, bound or count changes a match only now and then, and only frame 4 shows
+       the lists. A longer pattern whose masks depend on every field, or a memory test through the
+       functional port, would catch them.
+   * - ``A_BIST_WEN`` at 1 on the 11 nets that no scan flop observes
+     - 11
+     - Every read of the March becomes a write of the data register's value, which is the value that the
+       read expects, so the comparison agrees and those macros' reads go untested. A BIST that counts
+       the operations at the pins, or that checks a read against a value it did not just write, would
+       catch them.
+   * - ``A_BIST_REN`` at 1 on the 10 nets that no scan flop observes
+     - 10
+     - Every write also reads, and only the March's own reads are compared. We cannot show that this
+       changes nothing in silicon, so we list them. The same operation count would catch them.
+
+The BIST sees no BIST control stuck at 1. ``make metal-control-high`` holds every net of the four control
+fan-outs at 1, and the status reads a pass in all 54 runs. Scan catches some of those nets near the
+controller, and the functional pattern catches ``A_BIST_EN`` at 1, so only the write and read enable groups
+above are left.
+
+What the table leaves out
+-------------------------
+
+The table covers stuck nets outside the macros only, on the nets at the macro pins, for the whole run. It
+does not cover faults inside the macros, on ``A_DOUT`` or on the clocks, any net of the partition, bridging or
+delay faults, or the branches of the functional buses between their clamps and hold-fix cells. The
+gate-level runs have zero cell delay. The scan column is a structural reach, and no pattern was generated
+for it, so a net can reach a scan flop through logic that no pattern sensitises. The bus columns rest on a
+sample of one bit a bus a macro, 60 of the 119 bus nets that a sample of two would give.
 
 Keep-outs
 =========

@@ -85,6 +85,9 @@ metal 1 edit 2         metal ECO    n/a         n/a         n/a        n/a      
 metal 1 edit 3         metal ECO    +0.413      n/a         +0.095     n/a       37      147,560         spare_1.rst (2 nets, Metal1 to Metal3)
 metal 1 top run 1      sign-off     +0.413      n/a         +0.095     n/a       0       147,560         spare_1.rst (PASS, --record)
 metal 1 flat           flat         +0.184      n/a         +0.066     n/a       n/a     n/a             spare_1.rst (make metal-flat-timing)
+release 3 core         sign-off     +0.120      n/a         +0.041     n/a       0       741,621         release_3.rst (make signoff, --release)
+release 3 top          sign-off     +0.413      n/a         +0.095     n/a       0       147,560         release_3.rst (make signoff, --release)
+release 3 flat         flat         +0.184      n/a         +0.066     n/a       n/a     n/a             release_3.rst (make signoff)
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 
 Core place 3 is the partition with every slice's op pipeline kept apart, after the fixes of the two records

@@ -8,7 +8,8 @@ The fix feeds ``bist_enable``'s hold term from the register's output instead of 
 
 Every figure here comes from ``build/spare`` and ``build/metal``, made by ``make spare metal`` at commit
 ``37214eb`` from the 1.1 and 1.2 databases of the same build, and from the sign-off runs named in the
-tables.
+tables. Later, ``make signoff`` rebuilt everything from a clean checkout of ``f32f915`` and gave the same
+figures (``release_3.rst``).
 
 Starting point
 --------------

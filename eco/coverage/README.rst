@@ -316,9 +316,10 @@ That leaves 158 BIST runs and 118 pattern runs, 2 h 46 min at six at once on the
 Results
 =======
 
-Everything below ran on release 1.2's netlists, the top ``build/bist/top/final.v`` with the partition
-``build/eco/core/final.v``, from a copy taken at 21:09 UTC that equals the files rebuilt at 21:36. The 1.3
-netlists did not exist yet, so no figure here is a 1.3 result.
+Everything below ran on release 1.3's netlists, the top ``build/metal/top/final.v`` with the partition
+``build/spare/core/final.v``, from the build that ``make signoff`` made from a clean checkout of ``f32f915``,
+with ``COVERAGE_SIM=build/coverage/release_1_3``. The strobe target ran inside ``make signoff`` with the default
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -329,28 +330,31 @@ netlists did not exist yet, so no figure here is a 1.3 result.
      - Time
    * - ``metal-strobe-faults``
      - PASS, 4 nets, every run fails the BIST
-     - 2 min 22 s
+     - 51 s
    * - ``metal-strobe-faults-broken``
-     - fails as it must, the root reads a pass (``000c``)
-     - 2 min 11 s
+     - fails as it must, the root reads a pass
+     - 1 min
    * - ``metal-control-high``
      - DONE, 54 nets, the BIST passes in all 54
-     - 19 min 11 s
+     - 5 min
    * - ``metal-pattern``
      - PASS, 512 mask bytes equal the model's
-     - 324 s (run)
+     - 210 s (run)
    * - ``metal-pattern-broken``
      - fails as it must, 124 mask bytes differ
-     - 387 s (run)
+     - 204 s (run)
    * - ``coverage-broken``, ``coverage-test``
      - each judge fails on the fabricated logs, 14 tests pass
      - a few seconds
+   * - ``coverage``
+     - DONE, 288 faults, 205 caught, 37 without a change, 46 escapes, every run judged
+     - 53 min
 
 Compare strobe
 --------------
 
-The strobe tree of the 1.2 top has four nets. Each fails the BIST and names the macros that the
-specification says.
+The strobe tree of the 1.3 top has the same four nets as 1.2's. Each fails the BIST and names the macros that
+the specification says.
 
 .. list-table::
    :header-rows: 1
@@ -377,188 +381,57 @@ specification says.
      - the same five
      - ``2f04``, those five
 
-On the copy without the count condition the root reads ``000c``, a pass, and the three branches fail as
-before. Without the capture registers' pulse at time 0 the three branches gave unknown fail bits and no
-verdict.
+On the copy without the count condition the root reads a pass and the three branches fail as before.
+Without the capture registers' pulse at time 0 the three branches gave unknown fail bits and no verdict,
+which we saw on 1.2's netlists while writing the include.
 
 BIST controls held at 1
 -----------------------
 
-All 54 nets of the four fan-outs (10 EN, 15 MEN, 15 WEN, 14 REN) read ``000c``, a pass with no fail bit. The
-bench's own check at the pins fails in every one of them, which the campaign does not use.
+All 54 nets of the four fan-outs (10 EN, 15 MEN, 15 WEN, 14 REN) read ``000c``, a pass with no fail bit, as
+they did on 1.2's netlists. The bench's own check at the pins fails in every one of them, which the campaign
+does not use.
 
 - ``A_BIST_EN`` at 1 keeps the macros in BIST mode, so they ignore ``A_MEN`` (the bench counts ten cycles of
   ``A_MEN`` high while ``A_BIST_EN`` is). The functional pattern sees it.
 - ``A_BIST_MEN`` at 1 changes nothing, as the specification says. The bench's count still fails, because it
   counts every cycle with ``A_BIST_EN`` and ``A_BIST_MEN`` high as part of the March.
-- ``A_BIST_WEN`` at 1 makes every read a write, 5,632 writes instead of 3,072. The write passes the data
-  register's value through to the output, and that value is the one the read expects, so the comparison
-  always agrees. Such a macro's reads are not tested at all, and a read fault behind the net would pass the
-  BIST.
-- ``A_BIST_REN`` at 1 makes every write a read too, 5,632 reads instead of 2,560. Only the reads of the March
-  are compared, so the status does not change.
+- ``A_BIST_WEN`` at 1 makes every read a write. The write passes the data register's value through to the
+  output, and that value is the one the read expects, so the comparison always agrees. Such a macro's reads
+  are not tested at all, and a read fault behind the net would pass the BIST.
+- ``A_BIST_REN`` at 1 makes every write a read too. Only the reads of the March are compared, so the status
+  does not change.
 
 Coverage table
 --------------
 
-We ran ``make coverage COVERAGE_MODE=own COVERAGE_SAMPLE=1`` with ``COVERAGE_SIM=build/coverage/release_1_2``.
-Its 144 nets give 288 faults, and every run was judged.
+``make coverage COVERAGE_MODE=own COVERAGE_SAMPLE=1`` gave 144 nets and 288 faults, and every run was judged.
+The table is committed as ``runs/coverage/table.rst`` and ``runs/coverage/table.csv``, copies of what the
+target wrote, and the integration notes carry its summary by pin under Production test. The BIST runs took
+21 to 96 s (mean 37 s) and the pattern runs 74 to 206 s (mean 140 s), six and then eight at once while
+``make signoff`` ran its checks beside them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 9 9 9 11 9 10 9
-
-   * - Pin
-     - Faults
-     - Scan
-     - BIST
-     - Pattern
-     - Caught
-     - No change
-     - Escapes
-   * - ``A_MEN``
-     - 20
-     - 20
-     - 0
-     - 8
-     - 20
-     - 0
-     - 0
-   * - ``A_WEN``
-     - 20
-     - 0
-     - 0
-     - 16
-     - 16
-     - 0
-     - 4
-   * - ``A_REN``
-     - 20
-     - 20
-     - 0
-     - 8
-     - 20
-     - 0
-     - 0
-   * - ``A_ADDR``
-     - 20
-     - 0
-     - 0
-     - 16
-     - 16
-     - 0
-     - 4
-   * - ``A_DIN``
-     - 20
-     - 0
-     - 0
-     - 5
-     - 5
-     - 4
-     - 11
-   * - ``A_BM``
-     - 20
-     - 0
-     - 0
-     - 2
-     - 2
-     - 12
-     - 6
-   * - ``A_BIST_EN``
-     - 20
-     - 6
-     - 10
-     - 10
-     - 20
-     - 0
-     - 0
-   * - ``A_BIST_MEN``
-     - 30
-     - 8
-     - 15
-     - 0
-     - 19
-     - 11
-     - 0
-   * - ``A_BIST_WEN``
-     - 30
-     - 8
-     - 15
-     - 0
-     - 19
-     - 0
-     - 11
-   * - ``A_BIST_REN``
-     - 28
-     - 8
-     - 14
-     - 0
-     - 18
-     - 0
-     - 10
-   * - ``A_BIST_ADDR``
-     - 20
-     - 0
-     - 20
-     - 0
-     - 20
-     - 0
-     - 0
-   * - ``A_BIST_DIN``
-     - 20
-     - 0
-     - 20
-     - 0
-     - 20
-     - 0
-     - 0
-   * - ``A_BIST_BM``
-     - 20
-     - 0
-     - 10
-     - 0
-     - 10
-     - 10
-     - 0
-   * - in all
-     - 288
-     - 70
-     - 104
-     - 65
-     - 205
-     - 37
-     - 46
+The figures equal those of the development table on release 1.2's netlists, pin for pin in the counts. The
+two ``A_BIST_EN`` branches that the metal ECO changed, ``net2307`` and ``tree_bist_enable_1_out``, no longer
+reach ``bist_enable``'s own register, so scan sees them only through a chain's ``SCD``, which the scan column
+counts as well.
 
 The escapes fall into four groups.
 
 - ``A_WEN`` at 0 and at 1 of ``u_code_a[1]`` and ``u_code_b[1]``, and the sampled ``A_ADDR`` bits of the same two
   macros. They hold main slot 1, and after the workload's one sweep the model has one main codeword in 972
-  lists and none in the other 52, so no codeword ever reaches slot 1 and no mask depends on it. ``A_MEN`` and ``A_REN`` of these macros are caught
-  only by scan, since they also reach the capture's ``read_issued`` register.
+  lists and none in the other 52, so no codeword ever reaches slot 1 and no mask depends on it. ``A_MEN`` and
+  ``A_REN`` of these macros are caught only by scan, since they also reach the capture's ``read_issued``
+  register.
 - Sampled ``A_DIN`` bits, 11 of 20 faults, and ``A_BM`` bits at 0, 6 of 8 on codeword macros. Frame 4 alone
   shows the lists, and a wrong bit in a colour, bound or count changes a match only now and then.
-- ``A_BIST_WEN`` at 1 on the 11 nets that reach no scan flop. Every read becomes a write through of the data
-  register's value, which is the value the read expects, so the comparison always agrees and the macro's
-  reads go untested.
-- ``A_BIST_REN`` at 1 on the 10 nets that reach no scan flop. Every write also reads, and only the March's own
-  reads are compared, so nothing shows. We list them as escapes, since we cannot show that they change
-  nothing.
+- ``A_BIST_WEN`` at 1 on the 11 nets that reach no scan flop, as above.
+- ``A_BIST_REN`` at 1 on the 10 nets that reach no scan flop. We list them as escapes, since we cannot show
+  that they change nothing.
 
 The faults without a change are the tie cells' own values (22, two of them count macro data bits at 0),
 ``A_BIST_MEN`` at 1 on the 11 nets that reach no scan flop, and the count macros' bits above bit 4 at the
 other value (4).
-
-Release 1.3's first netlists
-----------------------------
-
-The queries also ran on the first 1.3 netlists, the top ``build/metal/top/final.v`` of 22:09 UTC and the
-partition ``build/spare/core/final.v`` of 21:36 UTC, before the release. The spare flops there have no ``Q``
-pin in the netlist, and the 140 spares of the top and 966 of the partition change none of the rows. Every
-row is the same as on 1.2 but two. ``net2307`` and ``tree_bist_enable_1_out``, the branch of the
-``A_BIST_EN`` tree to ``u_code_a[3]`` and ``u_code_b[3]``, no longer reach ``bist_enable``'s own register, as
-the metal ECO intends, so scan sees them only through a chain's ``SCD``. On these netlists
-``metal-strobe-faults`` passed in the same way as on 1.2 (statuses ``0004``, ``3f74``, ``2f04`` and ``2f04``, runs of
-61 to 70 s), and ``metal-pattern`` passed with all 512 mask bytes equal (293 s).
 
 Left out
 ========
@@ -571,6 +444,3 @@ Left out
   logic that no pattern sensitises.
 - ``A_DLY`` and the branches of the functional buses between their clamps and hold-fix delay cells. A bus row
   is the net at the pin only.
-- The record itself. Every figure above is from release 1.2 or from 1.3's first netlists. The 1.3 table is
-  made by ``make coverage`` on the release netlists, and ``build/coverage/table.rst`` does not exist until then.
-- The strobe and pattern runs on 1.3's first netlists are a preview, kept in ``build/coverage/pre_1_3``.

@@ -23,23 +23,27 @@ the memory BIST) each carry spare modules of 14 kit cells on their own supply, a
 The metal-only ECO then feeds `bist_enable`'s hold term from the register's output instead of a branch of the
 `A_BIST_EN` tree, which changes Metal1 to Metal3 and their two via masks and holds the other eight.
 
-The design is **signed off** as release 1.3. The partition passes `signoff/cbe_core_spare.toml` with
-`--release` (SIGNOFF PASS, 30 checks), and the release top passes `signoff/cbe_top_metal.toml` with `--release`
-(SIGNOFF PASS, 32 checks), both against their recorded figures, with the lock compared and nothing pending. The top's frozen check keeps the base
-layers, the logic, ports, pins, pin order, outline, clock tree and eight metal and via layers of the base.
-The base top passes `signoff/cbe_top_spare.toml` too (SIGNOFF PASS, 31 checks).
+The design is **signed off** as release 1.3. We ran `make signoff` once as one command from a clean checkout
+of `f32f915` with `build/` empty. It built releases 1.0 to 1.3 in 2 h 1 min and then ran its fourteen checks
+in 48 min, 2 h 49 min in all, and every check passed (`runs/excerpts/release_3.txt`). The partition passes
+`signoff/cbe_core_spare.toml` with `--release` (SIGNOFF PASS, 30 checks), and the release top passes
+`signoff/cbe_top_metal.toml` with `--release` (SIGNOFF PASS, 32 checks), both against their recorded figures,
+with the lock compared and nothing pending. The top's frozen check keeps the base layers, the logic, ports,
+pins, pin order, outline, clock tree and eight metal and via layers of the base. The base top passes
+`signoff/cbe_top_spare.toml` too (SIGNOFF PASS, 32 checks with its record compared, `make signoff-base` on the
+same build).
 
 | Release | Commit | Built from | Signed off with |
 |---|---|---|---|
-| 1.3 | `37214eb` (spare insertion, metal ECO and their make targets), later commits for records, own checks and documents | 1.1's partition and 1.2's top, `make spare metal` | `signoff/cbe_core_spare.toml` and `signoff/cbe_top_metal.toml` |
+| 1.3 | `37214eb` (spare insertion, metal ECO and their make targets), `f32f915` (own checks), built and signed off by `make signoff` at `f32f915` | 1.1's partition and 1.2's top, `make spare metal` | `signoff/cbe_core_spare.toml` and `signoff/cbe_top_metal.toml` |
 | 1.2 | `b8f5257` (patches, patch script and make targets), documents and records up to `ab5c5b7` | 1.1's top database and the patched RTL, `make bist` | `signoff/cbe_top_bist.toml` with the partition's 1.1 configuration |
 | 1.1 | `0bd5779` (flow and ECO), documents and records up to `b5471ed` | 1.0's databases, then `make eco` | the kit's cell Liberty 0.1.4 and sign-off's extraction |
 | 1.0 | `f2fe996` (design and flow of `1b68c69`) | RTL, `make core top` | the flow platform's cell Liberty 0.1.3, sign-off's default |
 
-The figures below are release 1.3's, from the sign-off runs of `cbe_core_spare` and `cbe_top_metal` on one
-build and from our own checks on it. `runs/spare_1.rst` gives the starting point, the spare plan and how it
-was placed, each problem on the way, the masks that the metal-only ECO changed and the figures before and
-after.
+The figures below are release 1.3's, from that run of `make signoff`, and the coverage table from `make
+coverage` on its build. `runs/spare_1.rst` gives the starting point, the spare plan and how it was placed,
+each problem on the way, the masks that the metal-only ECO changed and the figures before and after, and
+`runs/release_3.rst` the run from a clean checkout and the coverage campaign.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -61,12 +65,13 @@ after.
 
 | Configuration, database | Verdict | Notes | Run |
 |---|---|---|---|
-| `cbe_core_spare`, 1.3 partition | SIGNOFF PASS, 30 passed | `--release`, record compared; frozen with `spare_*` excepted; mutants 29 of 30 and 19 of 20 | partition spare run 2 |
+| `cbe_core_spare`, 1.3 partition | SIGNOFF PASS, 30 passed | `--release`, record compared; frozen with `spare_*` excepted; mutants 29 of 30 and 19 of 20 | `make signoff` at `f32f915`, as partition spare run 2 before it |
 | `cbe_core_spare`, 1.3 partition | SIGNOFF PASS, 29 passed | `--record` | partition spare run 1 |
-| `cbe_top_metal`, 1.3 top | SIGNOFF PASS, 32 passed | `--release`, record compared | top metal run 2 |
+| `cbe_top_metal`, 1.3 top | SIGNOFF PASS, 32 passed | `--release`, record compared | `make signoff` at `f32f915`, as top metal run 2 before it |
 | `cbe_top_metal`, 1.3 top | SIGNOFF PASS, 31 passed | `--record`; frozen keeps `base_layers`, `logic` and eight layers with no `except`; equivalence with 1.2's patched synthesis; drc with the kit's extra rules | top metal run 1 |
-| `cbe_top_spare`, 1.3 base top | SIGNOFF PASS, 31 passed | `--record`; frozen from 1.2's top with `spare_*` excepted | top spare run 1 (`make signoff-base`) |
-| `cbe_top_metal`, platform's views | timing only, PASS, +0.491 ns setup, +0.103 ns hold | `--only timing -D cells=...` | top metal platform run |
+| `cbe_top_spare`, 1.3 base top | SIGNOFF PASS, 32 passed | record compared; frozen from 1.2's top with `spare_*` excepted | `make signoff-base` on the build of `f32f915` |
+| `cbe_top_spare`, 1.3 base top | SIGNOFF PASS, 31 passed | `--record` | top spare run 1 |
+| `cbe_top_metal`, platform's views | timing only, PASS, +0.491 ns setup, +0.103 ns hold | `--only timing -D cells=...` | `make signoff` at `f32f915` |
 
 ### Our own checks
 
@@ -84,7 +89,9 @@ after.
 | Memory BIST | PASS on all ten macros, status `000c` | `make metal-sim-bist` |
 | Power cycle, mid-frame, with the masks after resume | PASS | `make metal-sim-power` |
 | Compare strobe held at 0, root and branches | PASS, all 4 nets fail the BIST: the root with no fail bit, each branch with the fail bits of the macros behind it | `make metal-strobe-faults` |
-| Test coverage at the macro pins | COVERAGE_ROW | `make coverage` |
+| BIST controls held at 1 | DONE, 54 nets; the BIST reads a pass in all 54, a listed weakness | `make metal-control-high` |
+| Functional pattern, four workload frames judged at the ports | PASS, all 512 mask bytes equal the model's | `make metal-pattern` |
+| Test coverage at the macro pins | DONE, 288 faults on 144 nets: 205 caught (scan 70, BIST 104, pattern 65), 37 without a change, 46 escapes, every run judged | `make coverage`, table in `runs/coverage/table.rst` |
 
 Each check of our own that is new in 1.3 was seen to fail on a bad input: `eco/spare/tests/spares_checks.sh`
 plants nine faults in the partition and eleven in the top, `make metal-masks-broken` allows only one of the
@@ -144,7 +151,9 @@ the layout pictures without a display.
 | `make spare-check metal-spares metal-masks` | the spare checks on both levels and the release top, and the mask comparison of the metal-only ECO |
 | `make metal-flat-timing metal-clock-report metal-utilization` | flat timing, clock arrivals and utilization over 1.3's partition and top |
 | `make metal-sim-scan metal-sim-reset metal-sim-power metal-sim-bist metal-faults` | the gate-level benches and the stuck-net campaign of 1.2 on the 1.3 netlists |
-| `make metal-strobe-faults coverage` | the compare strobe held at 0, and the coverage campaign at the macro pins, which `make signoff` leaves out for its time (`eco/coverage/README.rst`) |
+| `make metal-strobe-faults` | the compare strobe held at 0, root and every branch, each run of which must fail the BIST |
+| `make coverage` | the coverage campaign at the macro pins and its table, which `make signoff` leaves out for its time (`eco/coverage/README.rst`) |
+| `make metal-control-high metal-pattern` | every net of the four BIST control fan-outs held at 1, and the functional pattern without a fault |
 | `make bist-flat-timing bist-clock-report bist-utilization` | flat timing, clock arrivals and utilization over 1.1's partition and 1.2's top; with `eco-` on 1.1, without either on 1.0 |
 | `make bist-sim bist-sim-broken` | the scan flush, four-state reset, power-cycle and BIST simulations of the 1.2 netlists, and their planted faults |
 | `make bist-faults bist-compare-check` | each net of the BIST control fan-outs held at 0 in turn, and the structural check of the compare path; with `-before` on 1.1's netlist |
@@ -173,12 +182,15 @@ the layout pictures without a display.
 
 ## Open items
 
-- `make signoff` was not run as one command from a clean checkout for release 1.3. Its parts ran one by one
-  on this build (the tables above), and the stages before them came from an earlier build of the same
-  commits. From the stage times of that build, the whole command takes about five hours on this machine
-  (3.4 h to build 1.0 to 1.3, 2 h for its checks in turn), so it did not fit in this session next to the
-  runs above. It stays over the four and a half hours that we aim for, and its checks running in turn are
-  most of the excess.
+- The coverage table lists 46 escapes at the macro pins, which no production test of ours catches: the write
+  enables and sampled address bits of `u_code_a[1]` and `u_code_b[1]` (main slot 1, which the four-frame
+  workload never fills), 17 sampled data and byte-mask faults, and `A_BIST_WEN` and `A_BIST_REN` held at 1 on
+  21 nets that no scan flop observes. The BIST reads a pass with any BIST control held at 1. The integration
+  notes say what would catch each group (Production test).
+- The coverage table's scan column is a structural reach with no generated pattern, its bus rows are a
+  sample of one bit a bus a macro (seed 13), and its runs have zero cell delay. Its reasons for "no change"
+  (for example the count macros' bits above bit 4) rest on the RTL, with no proof on the netlist. Its benches
+  pulse the capture registers' clocks once at time 0, since the kit's models start them unknown.
 - The router reads 37 marks between clock nets with non-default rules and the Metal1 rails in the base top,
   which sign-off's routing and DRC checks pass. The metal-only ECO therefore stops the router after its
   first pass and fails on any mark that names an edited net (`runs/spare_1.rst`). The spare insertion ran the
