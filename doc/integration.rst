@@ -433,10 +433,11 @@ functional pattern comes last, because it starts from the lists that a passing B
      - the functional port, where a fault changes a mask
 
 The pattern's stimulus and expected bytes come from ``python3 eco/coverage/gen_pattern.py --directory DIR
---frames 4``, which writes ``beats.hex`` (one input beat a line) and ``expected.hex`` (one mask byte a line)
-from our reference model. Frames 1 to 3 give only foreground, and frame 4, after the sweep of frame 3, is the
-first whose masks depend on the lists. The run takes about 4,096 cell beats after the settings, and a
-tester judges it at the ports alone.
+--frames 4``, which writes ``beats.hex`` and ``expected.hex`` from our reference model. Each line of the first
+is one input beat, ``tuser`` in bit 24 above the 24 bits of ``tdata``, 4,096 beats in all. Each line of the
+second is one of the 512 mask bytes, ``tlast`` in bit 9 and ``tuser`` in bit 8 above the byte. Frames 1 to 3
+give only foreground, and frame 4, after the sweep of frame 3, is the first whose masks depend on the lists.
+A tester judges the run at the ports alone.
 
 Coverage at the macro pins
 --------------------------
@@ -814,3 +815,7 @@ take 1.3's views.
 
 The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
 the SDC of each mode.
+
+The production test of release 1.3 leaves 46 faults at the macro pins that none of scan, the memory BIST and
+the functional pattern catches, and the BIST reads a pass with any of its controls held at 1. Production test
+gives the groups and what would catch each.
