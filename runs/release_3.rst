@@ -133,6 +133,15 @@ On the same build we then ran the base top's sign-off, the hand-off views and th
    * - ``make coverage-broken``
      - each of the three judges fails on the fabricated logs
      - seconds
+   * - ``make metal-masks-broken``
+     - fails as it must, ``bist_enable`` changed outside a list of one net
+     - seconds
+   * - ``make metal-sim-count-broken``
+     - fails as it must on netlists without spares
+     - seconds
+   * - ``eco/spare/tests/spares_checks.sh core`` and ``top``
+     - 9 of 9 and 11 of 11 cases as expected, every broken copy read SPARES FAIL
+     - 11 min
 
 The coverage campaign ran beside the checks of ``make signoff``, six runs at once and then eight, and took
 53 min. Its table is ``runs/coverage/table.rst`` and
