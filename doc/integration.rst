@@ -222,7 +222,8 @@ last March element writes zeros, which leaves every list empty.
 2. Shift a word with bit 63 set into the ring, 64 shifts with bit 0 first, and pulse ``ring_update``. That is
    the BIST command. Bits 62:0 are ignored.
 3. Pulse ``ring_capture``, keep ``ring_shift``, ``ring_capture`` and ``ring_update`` low for four ``ring_clk``
-   edges, then shift the status word out of ``ring_sdo``, bit 0 first. Repeat until ``bist_done`` (bit 2) is 1.
+   edges, then shift the status word out of ``ring_sdo``, bit 0 first. Repeat until ``bist_busy`` (bit 1) is 0
+   and ``bist_done`` (bit 2) is 1.
 4. Check ``bist_pass`` (bit 3). A failing macro shows in ``bist_fail``, bits 7:4 for codeword macros A0 to A3,
    bits 11:8 for B0 to B3, bit 12 for count macro A and bit 13 for count macro B.
 5. Send the settings and read the status until ``update_busy`` (bit 0) is 0.
@@ -402,7 +403,10 @@ flushed all 11 chains and found 5,698 registers. The spare flops are on no chain
      - ``ring_clk``
      - 141
 
-The longest chain has 586 registers. The partition's chain outputs are clamped to 0 unless ``test_mode`` is high.
+The longest chain has 586 registers. The partition's chain outputs are clamped to 0 unless ``test_mode`` is high,
+so ``scan_out[7:0]`` is 0 whenever ``test_mode`` is low. The flow connects the last register of each of the top's
+chains straight to ``scan_out[10:8]``, which therefore follow always-on registers in every mode, a settings bit
+among them, and are free outside test mode.
 
 Production test
 ===============

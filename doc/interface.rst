@@ -92,7 +92,7 @@ Ports
      - 1
      -
      -
-     - ring clock, 20 MHz, asynchronous to ``clk``
+     - ring clock, at most 20 MHz, asynchronous to ``clk``, and it may stop between ring actions
    * - ``ring_rst_n``
      - in
      - 1
@@ -163,12 +163,14 @@ Ports
      - out
      - 11
      - shift clocks
-     - 0
+     - 0 in bits 7:0
      - chain outputs, same order
 
 The reset values of the ``clk`` outputs hold from the third ``clk`` edge after ``rst_n`` falls at the latest, once the
-synchronised reset has acted. ``ring_sdo`` is 0 once ``ring_rst_n`` is low. ``scan_out`` is 0 whenever
-``test_mode`` is low, and in test mode carries the chains that the flow stitches. The supplies are described in the integration notes.
+synchronised reset has acted. ``ring_sdo`` is 0 once ``ring_rst_n`` is low. ``scan_out[7:0]`` is 0 whenever
+``test_mode`` is low, and ``scan_out[10:8]`` follow the last registers of the top's chains in every mode, so they
+are free outside test mode. In test mode ``scan_out`` carries the chains that the flow stitches. The supplies are
+described in the integration notes.
 
 Cell stream
 ===========
@@ -221,11 +223,11 @@ a free byte for it, so ``s_axis_cell_tready`` falls at that cell. No bit is lost
 on ``m_axis_mask_tready``.
 
 ``s_axis_cell_tready`` is high only when the next cell's read slot is already settled, so an accepted cell
-never waits behind anything. On a plain frame it falls for a cycle only after a frame of odd length. On a
-sweep frame it is low about half the time, because the sweep owns half the read slots. It is also low while
-the output FIFO has no free byte. The first beat of a frame is accepted without the slot check, because
-``tuser`` is not known before the handshake. When that frame's first cell has to wait for a frame-start hold,
-``tready`` stays low from the next cycle until the cell issues.
+never waits behind anything. On a plain frame it falls for a cycle only after a frame of odd length, and for
+up to four cycles after a frame of 16 or 17 cells. On a sweep frame it is low about half the time, because the
+sweep owns half the read slots. It is also low while the output FIFO has no free byte. The first beat of a frame
+is accepted without the slot check, because ``tuser`` is not known before the handshake. When that frame's first
+cell has to wait for a frame-start hold, ``tready`` stays low from the next cycle until the cell issues.
 
 Latency and throughput
 ----------------------
@@ -243,8 +245,10 @@ Latency and throughput
        ready since the byte's first cell
    * - the same for a partial byte
      - at most 12 cycles
-     - from what closes the byte, the handshake of the next frame's first beat or the second cycle after a
-       power-down or BIST request
+     - from what closes the byte, the handshake of the next frame's first beat, the fourth ``clk`` edge after
+       ``pd_req`` rises or the fifth ``clk`` edge after the ``ring_clk`` edge of a BIST command, each one edge
+       later if the synchroniser resolves late. When a power-down or BIST closes a byte whose only cell is a
+       first cell still in its frame-start hold, the rest of that hold adds to this.
    * - list read to its write-back
      - 9 cycles exactly
      - every op
@@ -252,14 +256,15 @@ Latency and throughput
      - 1,024 cycles
      - start-of-frame handshake to the next, input always valid, output always ready
    * - sweep frame
-     - about 2,048 cycles (estimate)
+     - 2,045 to 2,048 cycles after a plain frame, 2,068 after a complete sweep frame
      - same conditions
 
 The first cell of a frame can be held after a sweep frame, after a frame of fewer than 16 cells, or when a
 settings update is pending, as the specification derives. The hold shows as ``tready`` low after the frame's
-first beat, and the latency of a byte counts from its last cell, so the hold never adds to it. On a sweep frame
-the sweep's share of the slots likewise shows as ``tready`` low, whatever gaps the input has. The longest hold
-follows a sweep frame cut after its first cell, about 9 us (estimate).
+first beat, and the latency of a byte counts from its last cell, so the hold adds to it only when a power-down
+or BIST closes a byte whose only cell is still held. On a sweep frame the sweep's share of the slots likewise
+shows as ``tready`` low, whatever gaps the input has. The longest hold follows a sweep frame cut after its first
+cell, at most 1,045 cycles (9.1 us).
 
 Configuration ring
 ==================
@@ -383,7 +388,8 @@ Status word
      - a BIST command has been taken and its March has not ended
    * - 2
      - ``bist_done``
-     - a BIST has ended since ``rst_n``, cleared when the next one starts
+     - a BIST has ended since ``rst_n``, cleared when the next March starts, so it can read 1 together with
+       ``bist_busy``
    * - 3
      - ``bist_pass``
      - ``bist_done``, no fail bit set and every read of the March compared
@@ -425,11 +431,15 @@ handshake.
 1. The SoC raises ``pd_req``.
 2. The block closes its input at the next cell boundary, which cuts the frame in progress, finishes every op in
    flight and every due sweep, sends the remaining mask bytes, isolates the datapath, resets it and raises
-   ``pd_ack``.
+   ``pd_ack``. The input takes its last beat at the latest at the fourth ``clk`` edge after ``pd_req`` rises,
+   one edge later if the synchroniser resolves late. On an idle block ``pd_ack`` rises at the ninth ``clk``
+   edge after ``pd_req`` rises, or at the 21st when the last frame was left open, since closing it starts a
+   wait for its ops to land.
 3. While ``pd_ack`` is 1 the SoC may switch VDD_SW off.
 4. To resume, the SoC switches VDD_SW on and lowers ``pd_req`` only once VDD_SW is good.
 5. The block lowers ``pd_ack``, holds the datapath in reset for 8 cycles, releases isolation and then the reset,
-   and opens its input, about ten ``clk`` cycles after ``pd_ack`` falls (estimate).
+   and opens its input ten ``clk`` cycles after ``pd_ack`` falls, and ``pd_ack`` falls at the third ``clk`` edge
+   after ``pd_req`` falls.
 6. The input discards beats until one has ``tuser = 1``.
 
 ``pd_ack = 1`` means the datapath is isolated and held in reset, every list write-back has landed and the output
@@ -477,8 +487,10 @@ Requests that meet
    * - ``pd_req`` raised again while waking
      - The wake completes, then the block follows ``pd_req``.
    * - BIST and a frame
-     - The BIST command cuts the frame exactly as ``pd_req`` does, then the BIST runs. All lists are empty
-       afterwards and the input discards beats until ``tuser``. The frame counter and settings are kept.
+     - The BIST command cuts the frame exactly as ``pd_req`` does, then the BIST runs. The input takes its last
+       beat at the latest at the fifth ``clk`` edge after the ``ring_clk`` edge of the command, one edge later if
+       the synchroniser resolves late. All lists are empty afterwards and the input discards beats until
+       ``tuser``. The frame counter and settings are kept.
    * - BIST and ``pd_req``
      - The datapath stays isolated and in reset until the BIST ends, whatever ``pd_req`` does. ``pd_ack``
        follows ``pd_req`` meanwhile, so VDD_SW may go off during BIST. When BIST ends the block wakes if
@@ -497,13 +509,20 @@ Requests that meet
        after the last beat handshake every op has landed (estimate), after which ``rst_n`` leaves the lists
        exactly as the model has them.
    * - ``rst_n`` and a BIST
-     - The BIST is abandoned and the lists are undefined. BIST must run again.
+     - The BIST is abandoned and the lists are undefined. BIST must run again. A command that the block had
+       taken (``bist_busy`` = 1) is abandoned and never runs after the reset. A command still crossing when
+       ``rst_n`` falls is dropped, and so is one sent while ``rst_n`` is low, except that one sent in the last
+       ``clk`` cycle of the reset may run once after it when its synchroniser resolves late.
    * - ``rst_n`` while powered down
      - The datapath stays isolated and in reset. ``pd_ack`` rises again if ``pd_req`` is high.
    * - ``rst_n`` and the settings
      - The engine returns to the defaults and then fetches the ring's shadow again, so it ends with the last
-       settings sent. A status read whose capture comes after ``rst_n`` rises shows ``update_busy = 1``
-       until the fetch has finished.
+       settings sent. The fetch needs ``ring_clk``, so until it runs the engine works with the default settings.
+       A status read whose capture comes after ``rst_n`` rises shows ``update_busy = 1`` until the fetch has
+       finished.
+   * - ``rst_n`` and a status read
+     - A read whose capture comes before ``rst_n`` falls may shift out the cleared status word, all zeros, with
+       ``update_busy = 0``. The SoC discards a read that met ``rst_n`` and reads again once it has risen.
    * - ``ring_rst_n`` and a settings handshake
      - The update is applied whole or not at all, and the engine keeps its settings otherwise. The SoC sends it
        again.

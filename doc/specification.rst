@@ -519,8 +519,9 @@ values, so ``tready`` stays a register and never depends on ``tvalid`` in its ow
 The first cell of a frame is the one exception, because ``tuser`` is not known before the handshake. When no
 frame-start hold applies, the issue unit's ``start_clear`` lets the cell commit to the first slot of group A,
 at most two cycles after it enters, and the stream goes on without a gap. Otherwise the cell waits at the queue
-head alone, with ``tready`` low, until its hold ends. Its byte is completed, or closed by a cut, only by beats
-that come after it, so the wait never counts in a byte's latency.
+head alone, with ``tready`` low, until its hold ends. Its byte is completed, or closed by the next frame's
+first beat, only by beats that come after it, so the wait does not count in that byte's latency. A power-down or
+BIST can close the byte while its only cell still waits, though, and the rest of the hold then adds to it.
 
 Interlock
 ---------
@@ -535,8 +536,9 @@ of the list comes after it. The previous frame's sweep has landed before the fra
 frame-start hold. The previous frame's match on the same list is separated from it by one op for every cell of
 that frame, so from 10 cells on the two are at least ten cycles apart. After a frame of fewer than 16 issued
 cells we therefore hold the next first cell until every op has landed. The limit of 16 is one test on the
-upper bits of the cell counter. For example, after a frame of one cell a new frame's cell 0 waits until the
-first cell 0 has been written back.
+upper bits of the cell counter, made when the next first beat is taken. One or two cells of a frame of 16 or 17
+may still be queued then, so that first cell waits until they issue. For example, after a frame of one cell a
+new frame's cell 0 waits until the first cell 0 has been written back.
 
 Sweep order
 -----------
@@ -549,8 +551,9 @@ its match pointer, and the interlock then makes the sweep wait for the match's w
 complete or cut, the sweep takes every slot until all 512 words of both groups are swept. The order on every
 list is therefore fixed and the masks never depend on input gaps.
 
-A sweep frame has 2,048 list ops against 1,024 on a plain frame, so a dense sweep frame takes about 2,048 cycles
-(estimate).
+A sweep frame has 2,048 list ops against 1,024 on a plain frame. On a dense stream after a plain frame it takes
+2,045 to 2,048 cycles from its start-of-frame handshake to the next, by the slot phase at which it starts, and
+2,068 after a complete sweep frame, whose hold it then includes.
 
 Settings per frame and the frame-start hold
 ===========================================
@@ -569,17 +572,20 @@ A ring update that the engine has acknowledged before frame k's first beat is ac
 on. One acknowledged after that beat and before its cell issues applies from frame k or k + 1.
 
 Sweep frames come from a frame counter in ``cbe_pwr_ctrl`` (8 bits, reset by ``rst_n`` only), which counts frame
-starts. ``sweep_next = (sweep_period != 0) and (counter + 1 >= sweep_period)``, and after each frame start the
-counter becomes 0 when the frame was a sweep frame and ``counter + 1`` otherwise. With ``sweep_period`` N the
-Nth, 2Nth and later multiples of N frames after ``rst_n`` are sweep frames. Discarded beats start no frame and
-are not counted. When ``sweep_period`` is lowered to or below the running count, the very next frame is a sweep
-frame and the count starts again from there, so a new period never waits for the counter to wrap.
+starts. ``sweep_next = (sweep_period != 0) and (counter + 1 >= sweep_period)``, with the sum in 9 bits, and
+after each frame start the counter becomes 0 when the frame was a sweep frame and ``counter + 1`` otherwise. With
+``sweep_period`` N the Nth, 2Nth and later multiples of N frames after ``rst_n`` are sweep frames. Discarded beats
+start no frame and are not counted. When ``sweep_period`` is lowered to or below the running count, the very next
+frame is a sweep frame, at a count of 255 too, and the count starts again from there, so a new period never
+waits for the counter to wrap.
 
 The first cell of a frame is held for three reasons. It waits until every due sweep write-back has landed.
 When a settings update is pending, or after a frame of fewer than 16 issued cells, it also waits until every
 op of the previous frame has landed. A write-back has landed once the macro has sampled it, 11 cycles after its
-op issued, so the first cell may issue 10 cycles after the last op it waits for. The hold is then bounded as
-follows.
+op issued, so the first cell may issue 10 cycles after the last op it waits for. The issue unit counts these
+cycles from the later of that op and the cut, when the first cell reaches the queue head, and the cell then
+takes the next slot of group A. We count a hold in cycles of ``s_axis_cell_tready`` low after the frame's first
+beat, with the output ready, and it is bounded as follows.
 
 .. list-table::
    :header-rows: 1
@@ -588,18 +594,20 @@ follows.
    * - Previous frame
      - Hold of the next frame's first cell
    * - plain, no update pending
-     - none
+     - none, though ``tready`` stays low for a cycle after a frame of odd length, and for up to four cycles after
+       a frame of 16 or 17 cells
    * - plain, update pending
-     - until the last op has landed, then three edges for the copy to reach the slices, about 13 cycles
+     - until the last op has landed, then three edges for the copy to reach the slices, at most 17 cycles
    * - plain, fewer than 16 cells issued
-     - until the last op has landed, at most ten cycles
+     - until the last op has landed, at most 14 cycles
    * - complete sweep frame
-     - the sweep first takes every slot for the few lists that trail the match (about four per group,
-       estimate), then at most ten cycles for the last sweep write-backs to land
+     - the sweep first takes every slot for the few lists that trail the match, then its last write-backs land,
+       at most 24 cycles
    * - sweep frame cut after n cells
-     - about 1024 - n list sweeps at one per cycle, plus ten cycles
+     - the sweep takes every slot for the lists left, about 1024 - n, then its last write-backs land, at most
+       1,046 - n cycles
 
-The worst case is a sweep frame cut after its first cell, about 1,033 cycles or 9 us (estimate). The input
+The longest hold follows a sweep frame cut after its first cell, at most 1,045 cycles or 9.1 us. The input
 accepts the first beat and then holds ``tready`` low until that cell issues, so the scaler sees the hold as
 back-pressure.
 
@@ -713,8 +721,9 @@ per macro. ``A_BIST_EN`` is high only while the BIST runs.
      - r0, w0
      - 1,024
 
-The March takes 5,632 cycles plus a few for the last compare, about 49 us at 115 MHz. Its last element writes
-zeros, so every list is empty afterwards. The results appear in the status word.
+The March takes 5,632 cycles, after 2 cycles of setup and followed by 4 for the last compare, about 49 us at
+115 MHz. Its last element writes zeros, so every list is empty afterwards. The results appear in the status
+word.
 
 Pin registers and compare registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -848,14 +857,21 @@ together, so a list write-back in flight is either completed or cancelled as a w
 ``rst_n`` is low.
 
 After ``rst_n`` alone the partition comes back through WAKE and RELEASE if ``pd_req`` is low, the input discards
-beats until ``tuser``, the frame counter starts at 0, and a BIST that was running is abandoned. The ``clk`` side
-of the settings crossing then asks the ring to send its shadow again, so the engine returns to the last settings
-sent over the ring. A frame in progress at ``rst_n`` ends there. Its mask bytes not yet transferred are lost,
-write-backs that have not landed are cancelled, and lists that its sweep had not reached stay unswept. Unlike a
-cut by a new frame, a power-down or a BIST, a reset leaves no sweep to finish. In a dense stream every op of the
-accepted cells, including the sweep that trails them, has landed about 24 cycles after the last beat handshake
-(estimate). After a pause that long the lists equal those of a model that sweeps each list right after its
-match and drops the rest of the sweep at the reset.
+beats until ``tuser``, the frame counter starts at 0, and a BIST that was running is abandoned. ``rst_n`` sets
+the acknowledge of the BIST command handshake on the ``clk`` side, so a command that the block had taken, or one
+still crossing, finishes its handshake without starting, and an abandoned BIST never runs again. A command sent
+while ``rst_n`` is low is dropped too, save one in the reset's last ``clk`` cycle whose synchroniser resolves
+late, which may run once after it. The ``clk`` side of the settings crossing then asks the ring to send its
+shadow again, so the engine returns to the last settings sent over the ring. ``rst_n`` clears the ``clk`` sides
+of the settings and status handshakes too, while the ring may still request. A settings delivery may then
+arrive once or twice more after the reset, which changes nothing, since it carries the same shadow that the
+fetch brings. A status read whose capture came before ``rst_n`` may load the cleared status word, all zeros,
+so the SoC discards a read that met ``rst_n`` and reads again. A frame in progress at ``rst_n``
+ends there. Its mask bytes not yet transferred are lost, write-backs that have not landed are cancelled, and
+lists that its sweep had not reached stay unswept. Unlike a cut by a new frame, a power-down or a BIST, a reset
+leaves no sweep to finish. In a dense stream every op of the accepted cells, including the sweep that trails
+them, has landed about 24 cycles after the last beat handshake (estimate). After a pause that long the lists
+equal those of a model that sweeps each list right after its match and drops the rest of the sweep at the reset.
 
 ``ring_rst_n`` is asserted asynchronously and released on ``ring_clk`` by ``cbe_reset_sync``. The engine keeps its
 settings. The ``clk`` side ignores ring requests while it sees the synchronised ring reset, and it discards a
@@ -1344,10 +1360,14 @@ Port timing budgets
      - ``ring_clk``
      - 20 ns
      - 30 ns
-   * - ``pd_ack``, and ``pd_req`` and ``rst_n`` into their synchronisers
+   * - ``pd_ack``
      - ``clk``
      - half a period, 4.35 ns
      - 4.35 ns
+   * - ``pd_req`` and ``rst_n``
+     - asynchronous
+     - none
+     - the path to the first synchroniser flop, at most one ``clk`` period (8.695 ns)
    * - test ports in shift mode
      - shift clock
      - a quarter period, 10 ns
@@ -1389,9 +1409,12 @@ power domain and one clock.
      - 141
 
 The RTL ties the top's ``scan_out`` bits to 0, and the flow stitches the chains. The partition's chains end on
-datapath registers without reset, so the top clamps their outputs to 0 unless ``test_mode`` is high. Shift runs at 25 MHz on both clocks. The
-partition's lengths come from core place 3, which stitched all 4,675 of its flops, and the top's from the scan
-flush of release 1.2, whose ECO added its 14 compare registers to chain 8.
+datapath registers without reset, so the top clamps ``scan_out[7:0]`` to 0 unless ``test_mode`` is high. The flow
+connects the last register of each of the top's chains straight to its port, with no gate on ``test_mode``, so
+``scan_out[10:8]`` follow always-on registers in every mode, a settings bit among them, and are free outside test
+mode. Shift runs at 25 MHz on both clocks. The partition's lengths come from core place 3, which stitched all
+4,675 of its flops, and the top's from the scan flush of release 1.2, whose ECO added its 14 compare registers to
+chain 8.
 
 Memory BIST is described under Power-down and BIST. After every power-up of VDD_AON the lists are undefined, so
 BIST must run once before the first frame, and again after an ``rst_n`` that interrupted a BIST.
@@ -1424,7 +1447,7 @@ Risks
    * - Macro address and data inputs float while VDD_SW is off.
      - The datasheet gives no behaviour for a floating input, so those pins are clamped like the enables, as
        the section Power intent lists.
-   * - A cut sweep frame holds the input for about 9 us.
+   * - A cut sweep frame holds the input for up to 9.1 us.
      - The integration notes give it as back-pressure that the scaler must accept.
    * - Channel wiring of about 350 pins per macro.
      - Checked by global routing at the trial floorplan, before the channel height is fixed.
