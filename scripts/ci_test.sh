@@ -39,10 +39,12 @@ step_fails() {
 
 step model python3 -m unittest model.test_model
 step bist-source make bist-source
+step fix-source make fix-source
 step release-units bash -c "python3 -m unittest discover -s eco/metal -p 'test_*.py' && python3 -m unittest discover -s eco/coverage -p 'test_*.py'"
-step configurations bash -c 'for level in cbe_core cbe_top cbe_core_eco cbe_top_eco cbe_top_bist cbe_core_spare cbe_top_spare cbe_top_metal; do signoff validate signoff/$level.toml || exit 1; done'
+step configurations bash -c 'for level in cbe_core cbe_top cbe_core_eco cbe_top_eco cbe_top_bist cbe_core_spare cbe_top_spare cbe_top_metal cbe_top_fix; do signoff validate signoff/$level.toml || exit 1; done'
 step signoff-function signoff run signoff/cbe_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top
 step signoff-function-bist signoff run signoff/cbe_top_bist.toml --only lock,design,bench,mutants --out build/ci/signoff-top-bist
+step signoff-function-fix signoff run signoff/cbe_top_fix.toml --only lock,design,bench,mutants --out build/ci/signoff-top-fix
 step flow-core make ci-flow
 step early-core signoff run signoff/cbe_core.toml --early build/core/4_1_global_place.odb
 step synth-top make top-synth
@@ -50,6 +52,11 @@ step early-top signoff run signoff/cbe_top.toml --early build/top/synth.v
 step floorplan-core env LEVEL=core ODB=build/core/4_1_global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 step_fails floorplan-core-unstitched env LEVEL=core ODB=build/core/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
 step coverage signoff run signoff/cbe_top.toml --only coverage -j 4 --out build/ci/signoff-coverage
+step writeback-units make writeback-test
+step writeback-rtl make writeback-rtl
+step writeback-rtl-late make writeback-rtl-broken
+step holds make holds
+step holds-without-fixes make holds-broken
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -72,7 +72,8 @@ proc edit_pin {line} {
 # Branches to the pins that leave their nets
 # The branch goes and the pin leaves before the global router starts its incremental mode, which stops
 # on a net whose wire was written again (removeWireUsage) once that net is dirty. A net that an edit
-# joins is routed again whole instead.
+# joins is routed again whole instead, and so is a spare module's tie net that a spare leaves, so that the
+# router's first pass lays the module's tie and new wires together.
 set joined [lmap line $edits { expr {[lindex $line 0] eq "connect" ? [lindex $line 3] : [list]} }]
 set trimmed {}
 set left {}
@@ -81,6 +82,7 @@ foreach line $edits {
     set iterm [edit_pin $line]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getName] in $joined || [$net getWire] eq "NULL"} continue
+    if {[string match spare_*_tie_net_* [$net getName]]} continue
     set dropped [trim_branch $net $iterm]
     if {$dropped == 0} { error "no branch of [$net getName] ends at [lindex $line 1]/[lindex $line 2]" }
     note "[$net getName]: $dropped paths to [lindex $line 1]/[lindex $line 2] removed"
@@ -117,6 +119,7 @@ foreach line $edits {
                 $iterm connect $net
             }
             dict set touched [$net getName] $net
+            if {$old ne "NULL" && [string match spare_*_tie_net_* [$old getName]]} { dict set touched [$old getName] $old }
             note "$inst_name/$pin: $old_name -> $net_name"
         }
         default { error "unknown edit: $line" }

@@ -1,10 +1,12 @@
 # Release 1.3: the metal-only ECO on the top's base database with spares
 # The edits are lists in eco/metal/edits, applied in order by eco/metal/edit.tcl. The partition is the
-# base's.
+# base's. METAL, METAL_BASE and METAL_EDITS may name another folder, start and edits, as release 1.4 does
+# (eco/fix/fix.mk).
 
 METAL ?= build/metal
 METAL_TOP := $(METAL)/top
-METAL_EDITS := $(sort $(wildcard eco/metal/edits/*.txt))
+METAL_BASE ?= $(SPARE_TOP)
+METAL_EDITS ?= $(sort $(wildcard eco/metal/edits/*.txt))
 METAL_TOP_ENV := env TOP_BUILD=$(METAL_TOP) CORE_VIEWS=$(SPARE_CORE)
 
 # The edits' lists as one, and the nets that they may reroute
@@ -12,8 +14,8 @@ $(METAL_TOP)/edits.txt: $(METAL_EDITS)
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-$(METAL_TOP)/edited.odb: eco/metal/edit.tcl eco/metal/trim.tcl $(METAL_TOP)/edits.txt $(SPARE_TOP)/final.odb
-	$(call run,metal top edit,env METAL_START=$(SPARE_TOP)/final.odb METAL_EDITS=$(METAL_TOP)/edits.txt METAL_OUT=$@ \
+$(METAL_TOP)/edited.odb: eco/metal/edit.tcl eco/metal/trim.tcl $(METAL_TOP)/edits.txt $(METAL_BASE)/final.odb
+	$(call run,metal top edit,env METAL_START=$(METAL_BASE)/final.odb METAL_EDITS=$(METAL_TOP)/edits.txt METAL_OUT=$@ \
 	    METAL_REPORTS=$(METAL_TOP)/reports $(ROUTE_OPENROAD) $<,$(METAL_TOP)/logs/edit.log,$(METAL_TOP)/runtime.txt)
 
 METAL_TOP_FINAL_SPEF := $(foreach corner,$(ECO_CORNERS),$(METAL_TOP)/final_$(corner).spef)
@@ -40,16 +42,20 @@ $(METAL_TOP)/reports/final.png: eco/spare/spares_image.py $(METAL_TOP)/final.def
 # Masks
 # Every net whose routing changed must be one that an edit rerouted or trimmed, and no cell may change. The
 # nets come from the edit's own report.
-$(METAL_TOP)/reports/masks.txt: eco/metal/masks.py $(SPARE_TOP)/final.def $(METAL_TOP)/final.def $(METAL_TOP)/edited.odb
+$(METAL_TOP)/reports/masks.txt: eco/metal/masks.py $(METAL_BASE)/final.def $(METAL_TOP)/final.def $(METAL_TOP)/edited.odb
 	sed -n 's/^\(rerouted\|trimmed\): //p' $(METAL_TOP)/reports/edit.txt | tr -d '{}' | tr ' ' '\n' > $(METAL_TOP)/reports/edited_nets.txt
-	python3 $< $(SPARE_TOP)/final.def $(METAL_TOP)/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --cells-fixed \
+	python3 $< $(METAL_BASE)/final.def $(METAL_TOP)/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --cells-fixed \
 	    --nets $(METAL_TOP)/reports/edited_nets.txt --output $@ > /dev/null || { cat $@; exit 1; }
 	@cat $@
 
-# The spares on the release top, which the first edit list leaves as the base placed them. A list that
-# takes a spare into use needs this check to know which.
-$(METAL_TOP)/reports/spares.csv: eco/spare/spares.tcl $(METAL_TOP)/final.odb
-	$(call spare_check,$(METAL_TOP)/final.odb,$(METAL_TOP)/reports,top,VDD_AON,480)
+# The spares on the release top. Those in use are the spares that an edit connects, and the rest keep the
+# spare contract.
+$(METAL_TOP)/reports/spares_in_use.txt: $(METAL_TOP)/edits.txt
+	@mkdir -p $(@D)
+	awk '$$1 == "connect" && $$2 ~ /^spare_/ { print $$2 }' $< | sort -u > $@
+
+$(METAL_TOP)/reports/spares.csv: eco/spare/spares.tcl $(METAL_TOP)/final.odb $(METAL_TOP)/reports/spares_in_use.txt
+	$(call spare_check,$(METAL_TOP)/final.odb,$(METAL_TOP)/reports,top,VDD_AON,480,$(METAL_TOP)/reports/spares_in_use.txt)
 	@grep '^SPARES ' $(METAL_TOP)/reports/spares.log
 
 .PHONY: metal metal-top metal-masks metal-spares
@@ -112,7 +118,7 @@ metal-sim-count-broken:
 .PHONY: metal-masks-broken
 metal-masks-broken: $(METAL_TOP)/reports/masks.txt
 	head -1 $(METAL_TOP)/reports/edited_nets.txt > $(METAL_TOP)/reports/edited_nets_broken.txt
-	@if python3 eco/metal/masks.py $(SPARE_TOP)/final.def $(METAL_TOP)/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	@if python3 eco/metal/masks.py $(METAL_BASE)/final.def $(METAL_TOP)/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
 	    --cells-fixed --nets $(METAL_TOP)/reports/edited_nets_broken.txt > $(METAL_TOP)/reports/masks_broken.txt; then \
 	    echo "$@: the comparison passed"; exit 1; fi
 	@tail -3 $(METAL_TOP)/reports/masks_broken.txt

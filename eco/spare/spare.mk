@@ -124,9 +124,11 @@ spare-top: $(SPARE_TOP)/reports/pins.txt $(SPARE_TOP)/final.gds $(SPARE_TOP)/rep
     $(SPARE_TOP)/cbe_core.lef $(SPARE_TOP)/reports/masks.txt
 
 # Spare tables and checks, by eco/spare/spares.tcl: $(1) database, $(2) reports folder, $(3) level,
-# $(4) supply, $(5) bound in um, as the specification gives them under Spare cells
+# $(4) supply, $(5) bound in um, as the specification gives them under Spare cells, and $(6) the list of
+# spares in use, if any
 spare_check = $(call run,spare check $(3) $(1),env SPARES_DB=$(1) SPARES_REPORTS=$(2) SPARES_LEVEL=$(3) \
-    SPARES_SUPPLY=$(4) SPARES_DISTANCE=$(5) SPARES_PARTITION=u_core $(OPENROAD) eco/spare/spares.tcl,$(2)/spares.log,$(2)/spares_runtime.txt)
+    SPARES_SUPPLY=$(4) SPARES_DISTANCE=$(5) SPARES_PARTITION=u_core SPARES_IN_USE=$(6) \
+    $(OPENROAD) eco/spare/spares.tcl,$(2)/spares.log,$(2)/spares_runtime.txt)
 
 $(SPARE_CORE)/reports/spares.csv: eco/spare/spares.tcl $(SPARE_CORE)/final.odb
 	$(call spare_check,$(SPARE_CORE)/final.odb,$(SPARE_CORE)/reports,core,VDD_SW,170)

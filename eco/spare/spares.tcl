@@ -2,7 +2,9 @@
 # contract of release 1.3. It prints a PASS or FAIL line for each check and then SPARES PASS or SPARES FAIL,
 # and exits 1 on a failure or a missing input.
 # Run as: env SPARES_DB=FILE SPARES_REPORTS=FOLDER SPARES_LEVEL=core|top SPARES_SUPPLY=NET SPARES_DISTANCE=UM
-#     [SPARES_PARTITION=INSTANCE] openroad -no_init -threads 2 -exit eco/spare/spares.tcl
+#     [SPARES_PARTITION=INSTANCE] [SPARES_IN_USE=FILE] openroad -no_init -threads 2 -exit eco/spare/spares.tcl
+# SPARES_IN_USE names the spares that a metal-only ECO took into use, one a line. Those may leave their tie
+# nets and must drive a load, and every other spare keeps the contract.
 
 proc stop {reason} {
     puts "FAIL $reason"
@@ -29,6 +31,16 @@ if {$level eq "top"} {
     set partition_name $::env(SPARES_PARTITION)
 }
 if {![file isfile $database]} { stop "no database $database" }
+set in_use {}
+if {[info exists ::env(SPARES_IN_USE)] && $::env(SPARES_IN_USE) ne ""} {
+    if {![file isfile $::env(SPARES_IN_USE)]} { stop "no list of spares in use $::env(SPARES_IN_USE)" }
+    set channel [open $::env(SPARES_IN_USE)]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line ne ""} { lappend in_use $line }
+    }
+    close $channel
+}
 
 read_db $database
 set block [ord::get_db_block]
@@ -179,9 +191,28 @@ foreach net [$block getNets] {
 }
 judge "every tie net dont_touch" $touchable_nets
 
+# Spares in use
+set unknown {}
+set idle {}
+foreach name $in_use {
+    if {![dict exists $spares $name]} {
+        lappend unknown "$name is not a spare of $database"
+        continue
+    }
+    set driving 0
+    foreach iterm [[lindex [dict get $spares $name] 0] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            set driving 1
+        }
+    }
+    if {!$driving} { lappend idle "$name is listed in use but drives nothing" }
+}
+judge "[llength $in_use] spares in use, each a spare with a load" [concat $unknown $idle]
+
 # Spare pins
 # Every input on a tie net of the spare's own module, every output open, and the flops on no clock and
-# in no scan chain
+# in no scan chain, for each spare not in use
 set untied {}
 set loaded {}
 set flop_misses {}
@@ -197,6 +228,7 @@ foreach chain [[$block getDft] getScanChains] {
 }
 dict for {name entry} $spares {
     lassign $entry inst module role
+    if {$name in $in_use} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set pin "$name/[[$iterm getMTerm] getName]"
@@ -226,8 +258,8 @@ dict for {name entry} $spares {
     }
     if {[dict exists $chained $name]} { lappend flop_misses "$name in scan chain [dict get $chained $name]" }
 }
-judge "every spare input on a tie net of its own module" $untied
-judge "no spare output loaded" $loaded
+judge "every spare input on a tie net of its own module, spares in use aside" $untied
+judge "no spare output loaded, spares in use aside" $loaded
 judge "no spare flop on a clock net or in a scan chain" $flop_misses
 
 # Supply and the partition
@@ -315,8 +347,8 @@ judge "every register within $bound um of a module centre" $far_lines \
 # Counts
 set spare_count [dict size $spares]
 set ratio [expr {$other_cells ? 100.0 * $spare_count / $other_cells : 0.0}]
-puts [format "%d spare cells and %d tie cells in %d modules, %d other cells, spares %.2f%% of them" \
-    $spare_count [dict size $ties] [llength $centres] $other_cells $ratio]
+puts [format "%d spare cells and %d tie cells in %d modules, %d other cells, spares %.2f%% of them, %d in use" \
+    $spare_count [dict size $ties] [llength $centres] $other_cells $ratio [llength $in_use]]
 set verdict [expr {$failures ? "SPARES FAIL" : "SPARES PASS"}]
 
 # Table
@@ -341,7 +373,8 @@ puts $rst "Written by eco/spare/spares.tcl from ``$database``."
 puts $rst ""
 puts $rst [format "The database holds %s spare cells in %d modules, with %s tie cells, next to %s other cells, so the" \
     [grouped $spare_count] [llength $centres] [grouped [dict size $ties]] [grouped $other_cells]]
-puts $rst [format "spares add %.2f%%. Fill, tap, decap and antenna cells and the macros are not counted." $ratio]
+puts $rst [format "spares add %.2f%%, %d of them in use. Fill, tap, decap and antenna cells and the macros are not counted." \
+    $ratio [llength $in_use]]
 if {$worst_distance >= 0} {
     puts $rst "The register farthest from a module centre is ``[string map [list \\ ""] $worst_name]``,"
     puts $rst [format "at %.1f um against a bound of %s um. The check read %s." $worst_distance $bound $verdict]
