@@ -4,7 +4,7 @@
 HOLDS := build/holds
 HOLDS_BIST_PATCHES := $(sort $(wildcard eco/bist/patches/*.patch))
 HOLDS_FIX_PATCHES := $(sort $(wildcard eco/fix/patches/*.patch))
-HOLDS_INPUTS := scripts/holds/run.sh scripts/holds/cbe_holds_tb.sv scripts/holds/cells.sv eco/bist/source.sh \
+HOLDS_INPUTS := scripts/holds/run.sh scripts/holds/cbe_holds_tb.sv scripts/writeback/kit_cells.sv eco/bist/source.sh \
     $(wildcard rtl/*.sv)
 
 $(HOLDS)/release/obj/holds: $(HOLDS_INPUTS) $(HOLDS_BIST_PATCHES) $(HOLDS_FIX_PATCHES)

@@ -16,7 +16,7 @@ if [ "$mode" = build ]; then
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
     --top-module cbe_holds_tb --Mdir "$out/obj" -o holds \
     $rtl $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-    $srams/RM_IHPSG13_1P_512x16_c2_bm_bist.v scripts/holds/cells.sv scripts/holds/cbe_holds_tb.sv \
+    $srams/RM_IHPSG13_1P_512x16_c2_bm_bist.v scripts/writeback/kit_cells.sv scripts/holds/cbe_holds_tb.sv \
     > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
   exit 0
 fi
