@@ -101,6 +101,24 @@ cbe_top_eco,setup_slack_ns,0.473907
 cbe_top_eco,synth_cells,3208
 cbe_top_eco,timed_endpoints,13179
 cbe_top_eco,wire_length_um,593156
+cbe_top_fix,bench_frame_cycles,1024
+cbe_top_fix,bench_mask_latency_cycles,11
+cbe_top_fix,bench_sweep_end_ns,96258
+cbe_top_fix,bench_sweep_start_ns,78459.3
+cbe_top_fix,cell_area_um2,147560
+cbe_top_fix,core_area_um2,4.14585e+06
+cbe_top_fix,die_area_um2,4.21858e+06
+cbe_top_fix,die_aspect_ratio,3.99066
+cbe_top_fix,excepted_endpoints,1230
+cbe_top_fix,exceptions,16
+cbe_top_fix,hold_slack_ns,0.094744
+cbe_top_fix,max_delays_ns,8.695
+cbe_top_fix,period_ns,8.695
+cbe_top_fix,power_mw,126.388
+cbe_top_fix,setup_slack_ns,0.412888
+cbe_top_fix,synth_cells,3258
+cbe_top_fix,timed_endpoints,13305
+cbe_top_fix,wire_length_um,619019
 cbe_top_metal,bench_frame_cycles,1024
 cbe_top_metal,bench_mask_latency_cycles,11
 cbe_top_metal,bench_sweep_end_ns,96258

@@ -66,3 +66,18 @@ fix-spares-broken: $(FIX_TOP)/final.odb
 	    echo "list of $$case: $$(grep '^FAIL' $(FIX_SPARES_BROKEN)/$$case.log | head -1)"; \
 	done
 	@echo "$@: the check failed on all three lists, as it must"
+
+# Bad input, expected to fail: the 1.4 bench on the 1.3 netlists. Sign-off's gatesim runs every bench run on
+# the synthesised and the final netlist, and the frames and resets runs must fail on both, since the 1.3
+# logic wraps the count before the sweep decision and starts a BIST again after rst_n.
+FIX_BEFORE := $(FIX)/gatesim_before
+.PHONY: fix-gatesim-before
+fix-gatesim-before: signoff/cbe_top_metal.toml $(FIX_SOURCE)/design.json
+	@mkdir -p $(FIX_BEFORE)
+	sed 's#^design = .*#design = "$(FIX_SOURCE)/design.json"#' $< > $(FIX_BEFORE)/config.toml
+	@if signoff run $(FIX_BEFORE)/config.toml --only gatesim --out $(FIX_BEFORE)/out > $(FIX_BEFORE)/signoff.log 2>&1 \
+	    && ! grep -q '^FAIL  gatesim' $(FIX_BEFORE)/signoff.log; then \
+	    echo "$@: the 1.4 bench passed on the 1.3 netlists"; exit 1; fi
+	@grep -h '^FAIL  gatesim' $(FIX_BEFORE)/signoff.log
+	@python3 eco/fix/failed_runs.py $(FIX_BEFORE)/out/report.json gatesim 'test=frames' 'test=resets,seed=3'
+	@echo "$@: the 1.4 bench failed on the 1.3 netlists in the frames and resets runs alone, as it must"
