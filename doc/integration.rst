@@ -11,15 +11,38 @@ These notes give what the chip needs from us and what we need from the chip.
 Where the figures come from
 ===========================
 
-Every figure here comes from release 1.3, on the 4,103.04 x 1,028.16 um outline. Its base layers are those of
-release 1.2 with spare cells added at both levels, the partition of release 1.1 (the timing ECO of release
-1.0) and the top of release 1.2 (a functional ECO of the memory BIST on 1.1's top). Its top then carries a
-metal-only ECO. No release moved a port, a pin or the outline, and sign-off compared each with the one before.
-The partition's sign-off ``cbe_core_spare`` and the top's ``cbe_top_metal`` passed on the kit's cell views
-(revision 0.1.4) and sign-off's extraction, in one run of ``make signoff`` from a clean checkout
-(``runs/spare_1.rst``, ``runs/release_3.rst``). The pin positions and the slack figures come from ``make
-handoff`` on the final databases, the scan chain lengths from ``make metal-sim-scan`` on the final netlists,
-and the production test figures from ``make coverage`` on them.
+Every figure here comes from release 1.4, on the 4,103.04 x 1,028.16 um outline. Its base layers are those of
+release 1.3: the partition of release 1.1 (the timing ECO of release 1.0) and the top of release 1.2 (a
+functional ECO of the memory BIST on 1.1's top), with spare cells added at both levels. Its top carries two
+metal-only ECOs, 1.3's and 1.4's, and the partition is 1.3's unchanged. No release moved a port, a pin or the
+outline, and sign-off compared each with the one before. The partition's sign-off ``cbe_core_spare`` and the
+top's ``cbe_top_fix`` passed on the kit's cell views (revision 0.1.4) and sign-off's extraction, in one run
+of ``make signoff`` from a clean checkout (``runs/fix_1.rst``). The pin positions and the slack figures come
+from ``make handoff`` on the final databases, the scan chain lengths from ``make fix-sim-scan`` on the final
+netlists, and the production test figures from ``make coverage`` on release 1.3's netlists, whose macro pins
+the 1.4 edits leave alone.
+
+What changed in release 1.4
+---------------------------
+
+Nothing changed at the ports, in the timing views' arcs, in the scan chains or in the steps of a BIST. Two
+behaviours changed, both to what the interface states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4
+   * - sweep frames at a frame count of 255
+     - a period set while the counter reads 255 makes the next frame a sweep frame. In 1.3 the count wrapped
+       to 0 first, and the first sweep came a whole period late.
+   * - ``rst_n`` after a BIST command
+     - a BIST that ``rst_n`` abandoned never runs again without a new command. In 1.3 an ``rst_n`` within
+       about two ``ring_clk`` cycles of a taken command ran the BIST a second time after the reset. A command
+       sent while ``rst_n`` is low is now dropped.
+   * - spare cells in use
+     - five in the top's module 08, next to the power controller, described under Spare cells below
 
 What changed in release 1.3
 ---------------------------
@@ -229,7 +252,8 @@ last March element writes zeros, which leaves every list empty.
 5. Send the settings and read the status until ``update_busy`` (bit 0) is 0.
 6. Start the cell stream with a start of frame.
 
-The March takes 5,632 ``clk`` cycles plus a few for the last compare, about 49 us at 115 MHz. The partition is
+The March takes 5,632 ``clk`` cycles after 2 cycles of setup and is followed by 4 for the last compare, about
+49 us at 115 MHz. The partition is
 isolated and held in reset while it runs, so BIST may run with VDD_SW off. A BIST command that arrives while the
 datapath runs first drains it as for a power-down, which cuts the frame in progress. A BIST command during a
 BIST is ignored.
@@ -653,8 +677,8 @@ The scaler and the encoder
 
 The scaler sends frames of 1,024 cells in raster order, RGB in ``tdata``, with ``tuser`` on cell 0. It may pause
 anywhere and may start a new frame at any time, which cuts the current one. It must accept back-pressure, about
-half the cycles on a sweep frame and, after a sweep frame that was cut early, a stop of up to about 9 us
-(estimate) while the block sweeps the lists the frame did not reach.
+half the cycles on a sweep frame and, after a sweep frame that was cut early, a stop of at most 1,045 cycles
+(9.1 us) while the block sweeps the lists the frame did not reach.
 
 The encoder gets eight mask bits a byte, bit j of byte b for cell 8b + j. It should frame on ``tuser``, because
 ``tlast`` marks only a complete frame, and a cut frame ends with a partial byte whose missing bits are 0 and which
@@ -695,6 +719,12 @@ mark the modules. A fix in the partition takes spares on VDD_SW, and one in the 
 top's, since a spare of the other domain would cross the isolation. Spares, tie cells and tie nets are
 ``dont_touch``, so repair neither uses nor removes them, and the spare flops are in no scan chain until a
 fix stitches one in.
+
+Release 1.4 takes five of the top's spares, all in module 08 in the east block, next to the power controller
+and the ring. A ``nand2``, a ``nor2`` and the ``mux2`` give the partition's ``sweep_next`` its value at a
+count of 255, and the two inverters keep the BIST acknowledge's register inverted, so that it leaves
+``rst_n`` high. ``build/fix/top/reports/spares_in_use.txt`` lists them, and the spare check holds the other
+135 to the contract. The partition's spares are all still free.
 
 Metal-only changes
 ==================

@@ -1264,7 +1264,9 @@ inputs low.
 A module takes 241.3 um² of spares and 36.3 um² of tie cells. Every input is tied low, so the flops sit in
 reset with their clock, data and scan pins held, and they belong to no scan chain. The outputs are left open.
 Spares, tie cells and tie nets are ``dont_touch``, so that repair neither uses nor removes them, and their
-names begin ``spare_MM_`` with MM the module.
+names begin ``spare_MM_`` with MM the module. A metal-only fix takes a spare into use by moving its pins
+from the tie nets to its own nets, and the spare check reads the spares in use from the fix's edit lists
+and holds every other spare to this plan. Release 1.4 uses five spares of the top's module 08.
 
 Each domain carries its own spares, tied by tie cells on its own supply. The partition's are on VDD_SW and the
 top's on VDD_AON, so none sits in the other domain's region. We give each level about 2% of its logic cells

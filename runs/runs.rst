@@ -88,6 +88,12 @@ metal 1 flat           flat         +0.184      n/a         +0.066     n/a      
 release 3 core         sign-off     +0.120      n/a         +0.041     n/a       0       741,621         release_3.rst (make signoff, --release)
 release 3 top          sign-off     +0.413      n/a         +0.095     n/a       0       147,560         release_3.rst (make signoff, --release)
 release 3 flat         flat         +0.184      n/a         +0.066     n/a       n/a     n/a             release_3.rst (make signoff)
+fix 1 edit 1           metal ECO    n/a         n/a         n/a        n/a       43      n/a             fix_1.rst (Metal4 mark on bit 4's net)
+fix 1 edit 2           metal ECO    n/a         n/a         n/a        n/a       n/a     n/a             fix_1.rst (no tie branch ends at A0)
+fix 1 edit 3           metal ECO    n/a         n/a         n/a        n/a       n/a     n/a             fix_1.rst (marks at the mux's pins)
+fix 1 edit 4           metal ECO    +0.413      n/a         +0.095     n/a       37      147,560         fix_1.rst (15 nets, 11 masks)
+fix 1 top run 1        sign-off     +0.413      n/a         +0.095     n/a       0       147,560         fix_1.rst (PASS, --record)
+fix 1 flat             flat         +0.184      n/a         +0.066     n/a       n/a     n/a             fix_1.rst (make fix-flat-timing)
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 
 Core place 3 is the partition with every slice's op pipeline kept apart, after the fixes of the two records
