@@ -395,7 +395,7 @@ Scan chains
 ===========
 
 Every chain keeps to one clock and one power domain, and every chain shifts at 25 MHz with ``test_mode`` and
-``scan_en`` high. The lengths below are from ``make metal-sim-scan`` on the final netlists of release 1.3, which
+``scan_en`` high. The lengths below are from ``make fix-sim-scan`` on the final netlists of release 1.4, which
 flushed all 11 chains and found 5,698 registers. The spare flops are on no chain.
 
 .. list-table::
@@ -730,29 +730,35 @@ Metal-only changes
 ==================
 
 A change to the logic that the spares can make is a list of edits, and ``eco/metal/edit.tcl`` applies it to
-the top's base database. Each line moves one pin to another net (``connect INSTANCE PIN NET``) or makes a new
-net for a spare's output (``net NAME``). A spare's input comes off its tie net the same way. The first list,
-``eco/metal/edits/1_bist_enable_hold.txt``, is one line long.
+a routed top database. Each line moves one pin to another net (``connect INSTANCE PIN NET``) or makes a new
+net for a spare's output (``net NAME``). A spare's input comes off its tie net the same way. Release 1.3's
+list, ``eco/metal/edits/1_bist_enable_hold.txt``, is one line long and applies to the base. Release 1.4's
+lists in ``eco/fix/edits`` apply to 1.3's top and take five spares.
 
-#. Write the list under ``eco/metal/edits``, with a comment that gives the reason. Lists apply in name order.
-#. ``make metal`` applies it. The script cuts each moved pin's branch out of its old net's wires and routes
-   only the nets that pins joined, with every cell, place and fill cell unchanged. It stops on a router mark
-   that names an edited net or on an antenna violation.
-#. ``make metal-masks`` compares the routing with the base and lists the masks that changed. It fails if any
-   cell changed or a net outside the list was rerouted.
-#. ``signoff/cbe_top_metal.toml`` holds the base layers, the logic and every unchanged mask under ``[frozen]``.
-   The masks that a new list changes leave ``layers``, and nothing else does.
+#. Write the list in a folder of its own, with a comment that gives the reason, and a make file that runs
+   release 1.3's targets with ``METAL``, ``METAL_BASE`` and ``METAL_EDITS`` set to the new folder, the start
+   and the list, as ``eco/fix/fix.mk`` does. Lists apply in name order.
+#. ``make fix`` applies it. The script cuts each moved pin's branch out of its old net's wires and routes
+   again, whole, the nets that pins joined and the tie nets of the spares it takes, with every cell, place
+   and fill cell unchanged. It stops on a router mark that names an edited net or on an antenna violation.
+#. ``make fix-masks`` compares the routing with the start and lists the masks that changed. It fails if any
+   cell changed or a net outside the list was rerouted. ``make fix-spares`` holds every spare that no edit
+   takes to the spare contract.
+#. ``signoff/cbe_top_fix.toml`` holds the base layers, ports, pins, outline, clock tree and every unchanged
+   mask under ``[frozen]``, and equivalence with the resynthesised RTL judges the logic.
 
-The first change touched Metal1, Via1, Metal2, Via2 and Metal3, so a chip team orders those five masks and
-keeps the other eight. For the partition the same procedure needs a list for its database and its own
-configuration, which release 1.3 does not have yet.
+Release 1.3's change touched Metal1, Via1, Metal2, Via2 and Metal3. Release 1.4's laid out 15 nets again,
+whose wires reach TopMetal1, so it touched every mask from Metal1 to TopMetal1 and kept TopVia2 and
+TopMetal2, and a chip team orders eleven masks for it. For the partition the same procedure needs a list for
+its database and its own configuration, which release 1.4 does not have yet.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views into ``build/handoff`` from the final databases of both levels. It takes release
-1.3's, the partition from ``build/spare/core`` and the top from ``build/metal/top``, unless ``HANDOFF_CORE`` and
-``HANDOFF_TOP`` name other directories (``build/eco/core`` with ``build/bist/top`` gives release 1.2's,
+1.4's, the partition from ``build/spare/core`` and the top from ``build/fix/top``, unless ``HANDOFF_CORE`` and
+``HANDOFF_TOP`` name other directories (``build/metal/top`` as the top gives release 1.3's, ``build/eco/core``
+with ``build/bist/top`` release 1.2's,
 ``build/eco/top`` as the top 1.1's, and ``build/core`` with ``build/top`` release 1.0's). The top's Liberty and every slack below are
 timed with the kit's cell views on parasitics extracted as sign-off extracts them.
 
@@ -831,7 +837,7 @@ slack at every corner and the slack through every port must equal the original's
 
 These figures equal those of the sign-off runs to half a picosecond. On the flow platform's older copy of the
 cell views (revision 0.1.3), which sign-off takes by default, release 1.1's partition read +0.416 ns setup and
-+0.044 ns hold, and release 1.3's top +0.491 ns and +0.103 ns, so the block holds on both releases of the
++0.044 ns hold, and release 1.4's top +0.491 ns and +0.103 ns, so the block holds on both releases of the
 Liberty. The partition's spares change no path of it.
 
 ``make handoff-sdc-broken`` raises the top's ``pd_ack`` output delay in the functional copy by 0.1 ns, which
@@ -844,8 +850,8 @@ Release 1.0's databases (commit ``f2fe996``) were closed on the flow's nominal e
 platform's cell views. With the kit's views and sign-off's extraction their partition misses setup by
 0.146 ns, flat hold over both levels misses by 0.015 ns at the typical corner, and eight clock pins of the top
 reach 151.7 ps against 150 ps. Release 1.1 closes all of these, release 1.2 keeps 1.1's partition and
-fixes a test escape in the top's memory BIST, and release 1.3 adds the spares to both, so a chip team should
-take 1.3's views.
+fixes a test escape in the top's memory BIST, release 1.3 adds the spares to both, and release 1.4 mends the
+sweep at a count of 255 and the BIST after ``rst_n``, so a chip team should take 1.4's views.
 
 The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
 the SDC of each mode.
