@@ -93,6 +93,7 @@ fix 1 edit 2           metal ECO    n/a         n/a         n/a        n/a      
 fix 1 edit 3           metal ECO    n/a         n/a         n/a        n/a       n/a     n/a             fix_1.rst (marks at the mux's pins)
 fix 1 edit 4           metal ECO    +0.413      n/a         +0.095     n/a       37      147,560         fix_1.rst (15 nets, 11 masks)
 fix 1 top run 1        sign-off     +0.413      n/a         +0.095     n/a       0       147,560         fix_1.rst (PASS, --record)
+fix 1 top run 2        sign-off     +0.413      n/a         +0.095     n/a       0       147,560         fix_1.rst (PASS, --release)
 fix 1 flat             flat         +0.184      n/a         +0.066     n/a       n/a     n/a             fix_1.rst (make fix-flat-timing)
 =====================  ===========  ==========  ==========  =========  ========  ======  ==============  =====================================
 
