@@ -27,13 +27,14 @@ change: a `nand2`, a `nor2` and the `mux2` give the partition's `sweep_next` its
 two inverters keep the acknowledge's register inverted. No cell moved. Fifteen nets were laid out again, over
 Metal1 to TopMetal1, so eleven masks changed and TopVia2 and TopMetal2 held. The partition is release 1.3's.
 
-The design is **signed off** as release 1.4. We built releases 1.0 to 1.3 with `make` from an empty build folder and 1.4 with
-`make fix` on top of them. On that build the partition passes `signoff/cbe_core_spare.toml` with `--release`
-(SIGNOFF PASS, 30 checks) and the 1.4 top passes `signoff/cbe_top_fix.toml` with `--release` (SIGNOFF PASS,
-32 checks), both against their recorded figures, with the lock compared and nothing pending, and every check
-of our own in `eco/fix/signoff.txt` passed. The top's frozen check keeps the 1.3 top's base layers, ports,
-pins, pin order, outline, clock tree, TopVia2 and TopMetal2, and equivalence with the resynthesised 1.4 RTL
-passes.
+The design is **signed off** as release 1.4. We built releases 1.0 to 1.3 with `make` from an empty build
+folder and 1.4 with `make fix` on top of them. On that build the partition passes
+`signoff/cbe_core_spare.toml` with `--release` (SIGNOFF PASS, 30 checks) and the 1.4 top passes
+`signoff/cbe_top_fix.toml` with `--release` (SIGNOFF PASS, 32 checks), both against their recorded figures,
+with the lock compared and nothing pending, and every check of our own in `eco/fix/signoff.txt` passed. The
+top's frozen check keeps the 1.3 top's base layers, ports, pins, pin order, outline, clock tree, TopVia2 and
+TopMetal2, and equivalence with the resynthesised 1.4 RTL passes. `make signoff` has not yet run as one
+command from a clean checkout for 1.4 (Open items).
 
 | Release | Commit | Built from | Signed off with |
 |---|---|---|---|
@@ -209,6 +210,10 @@ the layout pictures without a display.
   sample of one bit a bus a macro (seed 13), and its runs have zero cell delay. Its reasons for "no change"
   (for example the count macros' bits above bit 4) rest on the RTL, with no proof on the netlist. Its benches
   pulse the capture registers' clocks once at time 0, since the kit's models start them unknown.
+- `make signoff` has not run as one command from a clean checkout for release 1.4. The sign-off runs and
+  checks above ran on one build, which made releases 1.0 to 1.3 from an empty build folder at `492bffe`, 1.3's
+  top again with the edit script of `fc0df3b` (the same masks), and 1.4 with the committed edits
+  (`runs/fix_1.rst`).
 - A status read whose capture comes before `rst_n` falls may load the cleared status word, all zeros with
   `update_busy` 0, since `rst_n` clears the status register while the ring side still waits for the
   acknowledge. The interface tells the SoC to discard such a read and read again. A repeated settings
