@@ -102,8 +102,9 @@ SIGNOFF PASS with 30 and 32 checks, and `cbe_top_spare` on its base top, SIGNOFF
 
 Each check of our own that is new in 1.4 was seen to fail on a bad input: `make fix-spares-broken` lists no
 spare, an idle spare and a register as in use, `make writeback-rtl-broken` delays every write-back by a
-cycle, `make holds-broken` runs the hold bench on the RTL without the 1.4 fixes, and the bench's two new
-tests fail on that RTL too (`runs/fix_1.rst`). The checks new in 1.3 have their own (`runs/release_3.rst`).
+cycle, `make holds-broken` runs the hold bench on the RTL without the 1.4 fixes, the bench's two new tests
+fail on that RTL too, and `make fix-gatesim-before` runs them through sign-off's gatesim on the 1.3
+netlists, where exactly the frames and resets runs fail on both netlists (`runs/fix_1.rst`). The checks new in 1.3 have their own (`runs/release_3.rst`).
 
 ### Release 1.3
 
