@@ -162,6 +162,14 @@ reads all 512 mask bytes equal to the model's (``make fix-pattern``), and the BI
 What failed or was not checked
 ------------------------------
 
-The coverage campaign at the macro pins was not run again on 1.4. The status read that meets ``rst_n`` is
+``make signoff`` did not run as one command from a clean checkout for 1.4. Its build from empty takes over
+two hours before the fifty minutes of checks, which did not fit beside the work above. A clean checkout of
+``6bedc19`` started ``make core top eco bist spare metal fix`` and was stopped in release 1.1's ECO after
+1 h 45 min. Its 1.0 partition DEF equals this build's byte for byte, and its 1.0 top DEF differs only in the
+order in which the power domain's group lists its members.
+
+The coverage campaign at the macro pins stands on release 1.3's netlists. The 1.4 edits change no net at a
+macro pin. A run of ``make coverage`` on the 1.4 netlists was started at the end of this work and is not
+part of this record. The status read that meets ``rst_n`` is
 documented, not mended. The bench's sweep test uses one period, and no bench run sends a BIST command while
 ``rst_n`` is low, which only ``make holds`` does.
