@@ -19,8 +19,7 @@ outline, and sign-off compared each with the one before. The partition's sign-of
 top's ``cbe_top_fix`` passed on the kit's cell views (revision 0.1.4) and sign-off's extraction, in one run
 of ``make signoff`` from a clean checkout (``runs/fix_1.rst``). The pin positions and the slack figures come
 from ``make handoff`` on the final databases, the scan chain lengths from ``make fix-sim-scan`` on the final
-netlists, and the production test figures from ``make coverage`` on release 1.3's netlists, whose macro pins
-the 1.4 edits leave alone.
+netlists, and the production test figures from ``make coverage`` on them.
 
 What changed in release 1.4
 ---------------------------
@@ -471,7 +470,7 @@ Coverage at the macro pins
 --------------------------
 
 We graded the three tests against single nets stuck at 0 and at 1 between the clamps or the BIST controller
-and the macro pins, on the final netlists of release 1.3 (``make coverage``). Every net of the enable, write
+and the macro pins, on the final netlists of release 1.4 (``make coverage``). Every net of the enable, write
 and read enable fan-outs of both ports is a row, root and branches, and so is every net of the ``A_BIST_EN``
 fan-out. For the address, data and byte-mask buses a seeded script draws one bit of each bus of each macro
 (seed 13). The scan column is a structural query, a net whose logic reaches a scan flop, and the BIST and
@@ -856,6 +855,6 @@ sweep at a count of 255 and the BIST after ``rst_n``, so a chip team should take
 The Liberty of the top models functional mode only. Test modes are timed with the netlists, the parasitics and
 the SDC of each mode.
 
-The production test of release 1.3 leaves 46 faults at the macro pins that none of scan, the memory BIST and
+The production test of release 1.4 leaves 46 faults at the macro pins that none of scan, the memory BIST and
 the functional pattern catches, and the BIST reads a pass with any of its controls held at 1. Production test
 gives the groups and what would catch each.

@@ -168,8 +168,8 @@ two hours before the fifty minutes of checks, which did not fit beside the work 
 1 h 45 min. Its 1.0 partition DEF equals this build's byte for byte, and its 1.0 top DEF differs only in the
 order in which the power domain's group lists its members.
 
-The coverage campaign at the macro pins stands on release 1.3's netlists. The 1.4 edits change no net at a
-macro pin. A run of ``make coverage`` on the 1.4 netlists was started at the end of this work and is not
-part of this record. The status read that meets ``rst_n`` is
+``make coverage`` on the 1.4 netlists (``COVERAGE_SIM=build/coverage/release_1_4``, 8 jobs, about an hour)
+gave release 1.3's table row for row: 288 faults, 205 caught, 37 without a change, 46 escapes, every run
+judged. The status read that meets ``rst_n`` is
 documented, not mended. The bench's sweep test uses one period, and no bench run sends a BIST command while
 ``rst_n`` is low, which only ``make holds`` does.

@@ -319,7 +319,10 @@ Results
 Everything below ran on release 1.3's netlists, the top ``build/metal/top/final.v`` with the partition
 ``build/spare/core/final.v``, from the build that ``make signoff`` made from a clean checkout of ``f32f915``,
 with ``COVERAGE_SIM=build/coverage/release_1_3``. The strobe target ran inside ``make signoff`` with the default
-folder.
+folder. On release 1.4's netlists, with ``COVERAGE_TOP_NETLIST=build/fix/top/final.v``,
+``COVERAGE_SIM=build/coverage/release_1_4`` and 8 jobs, ``make coverage`` gave the same table row for row
+(``runs/coverage/table.rst`` is now that run's), and the ``fix-`` targets of the strobe faults, the controls
+held at 1 and the pattern gave the same results as below.
 
 .. list-table::
    :header-rows: 1

@@ -44,8 +44,8 @@ command from a clean checkout for 1.4 (Open items).
 | 1.1 | `0bd5779` (flow and ECO), documents and records up to `b5471ed` | 1.0's databases, then `make eco` | the kit's cell Liberty 0.1.4 and sign-off's extraction |
 | 1.0 | `f2fe996` (design and flow of `1b68c69`) | RTL, `make core top` | the flow platform's cell Liberty 0.1.3, sign-off's default |
 
-The figures below are release 1.4's, from those runs, and the coverage table from `make coverage` on release
-1.3's netlists. `runs/fix_1.rst` gives the two faults, the tests that show them, the edits, each problem on
+The figures below are release 1.4's, from those runs, and the coverage table from `make coverage` on its
+netlists. `runs/fix_1.rst` gives the two faults, the tests that show them, the edits, each problem on
 the way, the masks that changed and the figures before and after. `runs/spare_1.rst` and `runs/release_3.rst`
 do the same for release 1.3.
 
@@ -98,7 +98,7 @@ SIGNOFF PASS with 30 and 32 checks, and `cbe_top_spare` on its base top, SIGNOFF
 | Compare strobe held at 0, root and branches | PASS, all 4 nets fail the BIST: the root with no fail bit, each branch with the fail bits of the macros behind it | `make fix-strobe-faults` |
 | BIST controls held at 1 | DONE, 54 nets; the BIST reads a pass in all 54, a listed weakness | `make fix-control-high` |
 | Functional pattern, four workload frames judged at the ports | PASS, all 512 mask bytes equal the model's | `make fix-pattern` |
-| Test coverage at the macro pins | DONE on release 1.3's netlists, 288 faults on 144 nets: 205 caught (scan 70, BIST 104, pattern 65), 37 without a change, 46 escapes, every run judged | `make coverage`, table in `runs/coverage/table.rst` |
+| Test coverage at the macro pins | DONE on the 1.4 netlists, 288 faults on 144 nets: 205 caught (scan 70, BIST 104, pattern 65), 37 without a change, 46 escapes, every run judged | `make coverage`, table in `runs/coverage/table.rst` |
 
 Each check of our own that is new in 1.4 was seen to fail on a bad input: `make fix-spares-broken` lists no
 spare, an idle spare and a register as in use, `make writeback-rtl-broken` delays every write-back by a
@@ -172,7 +172,7 @@ the layout pictures without a display.
 | `make metal-flat-timing metal-clock-report metal-utilization` | flat timing, clock arrivals and utilization over 1.3's partition and top |
 | `make metal-sim-scan metal-sim-reset metal-sim-power metal-sim-bist metal-faults` | the gate-level benches and the stuck-net campaign of 1.2 on the 1.3 netlists |
 | `make metal-strobe-faults` | the compare strobe held at 0, root and every branch, each run of which must fail the BIST |
-| `make coverage` | the coverage campaign at the macro pins and its table, which `make signoff` leaves out for its time (`eco/coverage/README.rst`) |
+| `make coverage` | the coverage campaign at the macro pins and its table, which `make signoff` leaves out for its time (`eco/coverage/README.rst`); on release 1.3's top by default, on 1.4's with `COVERAGE_TOP_NETLIST=build/fix/top/final.v` |
 | `make metal-control-high metal-pattern` | every net of the four BIST control fan-outs held at 1, and the functional pattern without a fault |
 | `make bist-flat-timing bist-clock-report bist-utilization` | flat timing, clock arrivals and utilization over 1.1's partition and 1.2's top; with `eco-` on 1.1, without either on 1.0 |
 | `make bist-sim bist-sim-broken` | the scan flush, four-state reset, power-cycle and BIST simulations of the 1.2 netlists, and their planted faults |
@@ -225,8 +225,6 @@ the layout pictures without a display.
   nets of a spare module that it uses again whole (`runs/fix_1.rst`). That changed eleven masks in 1.4
   where the logic needed five spares, since the rerouted nets use Metal1 to TopMetal1 as before. The spare
   insertion ran the router to the end, which reworked 231 partition and 21 top nets besides the tie nets.
-- The coverage table was made on release 1.3's netlists. The 1.4 edits change no net at a macro pin, and we
-  did not run the campaign again on 1.4.
 - The bench's test of a sweep at a count of 255 uses one period (37) and judges the sweep by the hold that
   follows it. No bench run sends a BIST command while `rst_n` is low; `make holds` does, and sees it dropped.
 - The metal-only procedure has a configuration for the top only. A fix in the partition needs an edit list
